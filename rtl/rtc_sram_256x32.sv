@@ -1,0 +1,25 @@
+// 256 x 32 single-port SRAM; chip enable held off during scan shift
+module rtc_sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic ce_func;
+
+  assign ce_func = ce & ~scan_en;
+
+  fakeram7_256x32 u_ram (
+    .clk    (clk),
+    .ce_in  (ce_func),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
