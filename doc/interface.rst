@@ -135,7 +135,7 @@ metadata. So for two writes of one index on one port, every sector and the
 record of the first write are accepted before the record of the second, and
 the second write's sectors come after the first write's sectors. A memory that
 applies sectors and records in acceptance order therefore ends with the second
-version. Each slice holds at most 16 unfinished tiles (first beat seen, record
+version. Each slice holds at most 8 unfinished tiles (first beat seen, record
 not yet accepted at the port).
 
 AXI4-Lite
@@ -151,25 +151,27 @@ OKAY response.
 Registers
 ---------
 
-=======  ===================  ======  ===========  ========================================
-offset   name                 access  reset        contents
-=======  ===================  ======  ===========  ========================================
-0x000    ``ID``               RO      0x4B525443   block identifier
-0x004    ``CTRL``             RW      0x000000F1   bit 0 ``CODE_EN``, bits 7:4 ``MAX_SECTORS``
-0x008    ``INFO``             RO      0x00000088   bits 3:0 pack lanes, bits 7:4 slices
-0x00C    ``CLEAR``            WO      0            writing 1 to bit 0 clears every counter
-0x010    ``TILES_IN0`` to     RO      0            whole tiles accepted on port k,
-         ``TILES_IN3``                             at 0x010 + 4k
-0x020    ``TILES_DROPPED0``   RO      0            short or long tiles dropped on port k,
-         to ``TILES_DROPPED3``                     at 0x020 + 4k
-0x030    ``TILES_CODED``      RO      0            coded tiles sent by the slices
-0x034    ``TILES_RAW``        RO      0            raw tiles sent by the slices
-0x038    ``SECTORS_OUT``      RO      0            sectors accepted on the four coded-out ports
-0x03C    ``RECORDS_OUT``      RO      0            records accepted on the metadata port
-=======  ===================  ======  ===========  ========================================
+=======  =====================  ======  ===========  ==========================================
+offset   name                   access  reset        contents
+=======  =====================  ======  ===========  ==========================================
+0x000    ``ID``                 RO      0x4B525443   block identifier
+0x004    ``CTRL``               RW      0x000000F1   bit 0 ``CODE_EN``, bits 7:4 ``MAX_SECTORS``
+0x008    ``INFO``               RO      0x00000088   bits 3:0 pack lanes, bits 7:4 slices
+0x00C    ``CLEAR``              WO      0            writing 1 to bit 0 clears every counter
+0x010    ``TILES_IN{k}``        RO      0            whole tiles accepted on port k, at
+                                                     0x010 + 4k
+0x020    ``TILES_DROPPED{k}``   RO      0            short or long tiles dropped on port k,
+                                                     at 0x020 + 4k
+0x030    ``TILES_CODED``        RO      0            coded tiles sent by the slices
+0x034    ``TILES_RAW``          RO      0            raw tiles sent by the slices
+0x038    ``SECTORS_OUT``        RO      0            sectors accepted on the four coded-out
+                                                     ports
+0x03C    ``RECORDS_OUT``        RO      0            records accepted on the metadata port
+=======  =====================  ======  ===========  ==========================================
 
 ``CODE_EN`` = 0 stores every tile raw. A tile whose coded size is more than
-``MAX_SECTORS`` sectors is stored raw. Byte strobes apply to ``CTRL``. Counters
+``MAX_SECTORS`` sectors is stored raw. Byte strobes apply to ``CTRL``, whose
+unused bits read as zero. ``CLEAR`` reads as zero. Counters
 are 32 bits and wrap. They are kept in the ``clk`` domain, cleared by
 ``rst_n`` and by ``CLEAR``, and not by ``rst_axi_n``. ``CTRL`` is cleared to
 its reset value by ``rst_axi_n`` and not by ``rst_n``.
@@ -236,6 +238,67 @@ A tile that was partly accepted when ``rst_n`` was asserted is lost. The
 crossbar's remaining beats of it form a short tile after reset, which is
 dropped and counted.
 
+Edges are counted on the clock of the reset. ``P`` is the first edge that
+samples the pin low and ``R`` the first edge that samples it high again.
+
+=====================================================  ==========================================
+event                                                  edge
+=====================================================  ==========================================
+``tin{k}_ready``, ``cout{k}_valid``, ``meta_valid``    0 after ``P``
+cleared                                                
+top logic and slice port registers in reset            ``P+2`` to ``R+1``
+slice logic in reset                                   ``P+3`` to ``R+2``
+first ``tin_credit`` pulse from each slice             set at ``R+3``
+``tin{k}_ready`` first 1                               after ``R+5``, first beat accepted at ``R+6``
+AXI4-Lite ready registers cleared                      after ``P`` (``clk_axi``)
+``axi_awready``, ``axi_wready``, ``axi_arready``       after ``R`` (``clk_axi``), first transfer
+first 1                                                accepted at ``R+1``
+=====================================================  ==========================================
+
+The top reaches its logic and the slices through two registers (one for
+the AXI4-Lite logic), and each slice registers ``rst_n`` once more. The last
+valid or credit pulse that can travel between the top and a slice leaves its
+register at ``P+1`` and is captured at ``P+2``, where every receiver is
+already in reset, so any reset of two edges or more clears the handshakes.
+The minimum of 8 edges leaves margin over that. The slices return their
+credits only after their own reset has ended, which is after the top's
+credit counts have left reset.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the ``clk_axi`` edge at which ``axi_bvalid`` rises
+(``B``). With the B channel free this is one ``clk_axi`` cycle, two ``clk``
+cycles, after the later of the AW and W handshakes. A new ``CTRL`` value is
+copied into the ``clk`` domain and follows the tile-in beats to the slices, so
+a tile whose first beat is accepted at ``clk`` edge ``B+1`` or later is coded
+with the new value, and a tile whose first beat is accepted at ``B`` or
+earlier with the old one. For example, with AW and W accepted together at
+edge 100, ``CTRL`` changes at edge 102 and tiles starting from edge 103 see
+it. ``rst_axi_n`` acts in the same way, with ``B`` replaced by the second
+``clk_axi`` edge that samples it low. A ``CTRL`` write whose handshakes have
+completed but whose response is cut off by ``rst_axi_n`` may or may not reach
+tiles before the reset value does.
+
+Counters follow events at the ports: ``TILES_IN{k}`` the beat with
+``tin{k}_last`` that completes a 16-beat tile, ``TILES_DROPPED{k}`` the last
+beat of a short tile or the 16th beat of a long one, ``SECTORS_OUT`` and
+``RECORDS_OUT`` the acceptance on their ports. Each of these counters changes
+two ``clk`` edges after its event. A read returns the counters as they were
+just before the ``clk`` edge at which ``axi_rvalid`` rises (``V``), so it
+counts the events accepted up to edge ``V-3`` and none from ``V-2`` on. With
+the R channel free, ``V`` is two ``clk`` edges after the AR handshake (``A``),
+and the read therefore counts every event before ``A`` and none from ``A``
+on. ``TILES_CODED`` and ``TILES_RAW`` count a tile when its slice reports it,
+which is no later than the acceptance of its last sector, and may be earlier
+while that sector waits in the top. A read can therefore include a tile whose
+last sector has not yet been accepted.
+
+``CLEAR`` clears the counters on edges ``B+2`` and ``B+3``. Events accepted up
+to edge ``B+1`` are cleared and events from ``B+2`` on are counted. A read
+whose AR handshake follows the write response returns cleared counters. The
+write to ``CLEAR`` acts on ``axi_wdata[0]`` and ignores ``axi_wstrb``.
+
 Partition ports
 ---------------
 
@@ -265,6 +328,7 @@ port                     dir    width  meaning
 ``meta_credit``          in     1      one record buffer entry freed
 ``cfg_code_en``          in     1      ``CTRL.CODE_EN``
 ``cfg_max_sectors``      in     4      ``CTRL.MAX_SECTORS``
+``cfg_phase``            in     1      static, 0 on slice ``2k`` and 1 on slice ``2k+1``
 ``stat_tile_valid``      out    1      one tile finished on coded-out, for the counters
 ``stat_tile_raw``        out    1      with ``stat_tile_valid``: the tile was raw
 ``stat_tile_sectors``    out    5      with ``stat_tile_valid``: its sector count
@@ -281,11 +345,28 @@ short or long tile reaches the slice as beats ending in ``tin_last`` with
 ``tin_drop`` = 1, and the slice frees its slot without coding it.
 
 Coded-out credits count entries of the top's coded-out buffer for that slice
-(6 each), and metadata credits count entries of the top's record queue for
-that slice (4 each). The slice's counts start at 6 and 4 in reset, and the top
-pulses the credit once for each entry that it frees. A slice never asserts
-``cout_valid`` in two consecutive cycles. It sends a tile's record only after
-it has sent the tile's last sector.
+(3 each), and metadata credits count entries of the top's record queue for
+that slice (2 each). The slice's counts start at 3 and 2 in reset, and the top
+pulses the credit once for each entry that it frees. A slice sends a tile's
+record only after it has sent the tile's last sector.
+
+A slice asserts ``cout_valid`` at most every other cycle, and ``cfg_phase``
+sets which cycles it may use. Counting ``clk`` edges from the first edge at
+which the slice samples its ``rst_n`` high (edge 0), a slice with
+``cfg_phase`` = 0 asserts ``cout_valid`` only after odd-numbered edges and a
+slice with ``cfg_phase`` = 1 only after even-numbered edges. Both slices of a
+pair leave reset on the same edge, so they never send in the same cycle, and
+the top merges their sectors at the pair's column by taking the one that is
+valid, without a register.
+
+The top's coded-out buffer for a pair holds 6 sectors, including the port
+register. A sector that a slice presents after edge ``E`` is in the port
+register after ``E+1``. With ``cout{k}_ready`` at 1 it is accepted at
+``E+2``, and the credit pulse is on ``cout_credit`` after the same edge. The
+slice reads a sector two edges before presenting it, so the returned credit
+can be spent on a sector presented after ``E+5``. Three credits cover the
+sectors after ``E``, ``E+2`` and ``E+4``, and a slice keeps sending every
+other cycle with one cycle to spare.
 
 Each slice latches ``cfg_code_en`` and ``cfg_max_sectors`` with a tile's first
 beat and codes the whole tile under that configuration.

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by readers who had no part in
+it and were given only the requirements and the plan. Each reader worked
+concrete cases through it and reported only faults that could be shown with a
+failing case. A second reading of the plan and the requirements later added
+three cases, S1 to S3. Nothing was run in either reading. The table keeps each
+finding, its fix and the test or run that covers it. The test names are runs
+of the top-level testbench (``test=NAME``), of the slice testbench
+(``slice:NAME``) or flow runs.
+
+State is one of: *covered* (the named test or run exists and passes),
+*failing* (it exists and fails; listed in ``tb/pending`` or
+``signoff/pending``), *open* (the test or run does not exist yet; listed with
+its reason).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - R1
+     - A tile whose groups all have delta width 3 and mantissa width 11
+       (4,032 bits) is found raw only after packing: 48 reads of the input
+       SRAM and up to 18 words into a 16-word output slot, so the block falls
+       to 85 bytes a cycle.
+     - high
+     - Ingress sums each group's coded size as the beats arrive and decides
+       raw at the last beat. A raw tile skips the coder and is read once.
+     - ``test=workload`` (mixed), ``test=raw_rate`` (raw by size and NaN at
+       full rate), ``test=directed`` (15 and 16 sectors, dw 5 with mw 11)
+     - open
+   * - R2
+     - Tile X (15 sectors) goes to slice 0 and a second write of X (3
+       sectors) to slice 1; the second write's sectors and record land first,
+       so memory holds neither version.
+     - high
+     - A tile whose index is in flight in one slice of the pair goes to that
+       slice; each slice is in order end to end; an index is never in
+       flight on two ports (integration rule).
+     - ``test=directed`` (back-to-back writes of one index, coded, raw by
+       size and NaN, against a memory model)
+     - open
+   * - R3
+     - With both clock pins taken as switching together, a counter bit
+       into the AXI read-data register meets hold at FF by a few ps, while
+       the divider really delays ``clk_axi`` by 35 to 100 ps.
+     - high
+     - Early and late source latency on ``clk_axi`` in the SDC for the
+       controller's window, and the ``clk_axi`` tree built to the ``clk``
+       insertion at crossing registers.
+     - Sign-off timing in ``func`` at SS and FF with the window in the
+       SDC; the project's skew script at the crossing registers
+     - open
+   * - R4
+     - With the coded-out merge in the east strip, six 291-bit buses and the
+       metadata (about 1,950 wires) cross column 3 against about 1,690
+       tracks.
+     - high
+     - Each pair is merged at its column into one bus; every cut is
+       recounted with metadata and credits.
+     - Top global route with no overflow; the cut table in the
+       specification (Floorplan)
+     - open
+   * - R5
+     - ``rst_n`` alone after 7 beats of a tile: with no framing, the
+       crossbar's beat 7 becomes beat 0 of a new tile and every later tile
+       on the port is split.
+     - high
+     - ``tin{k}_last``; a tile is exactly 16 beats; short and long tiles are
+       dropped whole and counted.
+     - ``test=reset_core`` (rst_n mid-tile with the crossbar continuing),
+       ``test=directed`` (short and long tiles)
+     - open
+   * - R6
+     - Ready and valid registers cleared by the registered reset accept a
+       write one edge after ``rst_axi_n`` is sampled, and after release the
+       top offers beats before a slice has left reset.
+     - high
+     - Port ready and valid registers clear at the first edge that samples
+       the reset pin low. Tile-in credits start at zero and each slice
+       returns its own when its reset ends.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``,
+       ``slice:reset``
+     - open
+   * - R7
+     - A flat tile of RGBA (0.2, 0.4, 0.6, 1.0) predicts its top-left
+       mantissa from zero, so its widths are 11, 11, 9 and 0 and it takes
+       10 sectors.
+     - medium
+     - The top-left mantissa travels unchanged in a 38-bit header and is
+       left out of the width, so a flat tile takes 3 sectors.
+     - Model self-check; ``test=directed`` (flat tiles, the RGBA tile)
+     - open
+   * - R8
+     - A register write or ``rst_axi_n`` while a slice has packed 9 of 16
+       groups changes the coding of groups 9 to 15 only.
+     - medium
+     - Each slice latches its configuration with a tile's first beat.
+     - ``test=regs`` (writes and ``rst_axi_n`` under traffic, every tile
+       decoded under one configuration)
+     - open
+   * - R9
+     - An M6 strap wider than 0.033 um needs 0.072 um spacing and can't sit
+       between reserved tracks 0.192 um apart; the block grid blanks about
+       a fifth of the free tracks, and the drop along thin straps is counted
+       at neither level.
+     - medium
+     - Strap pairs on a fixed pitch with every third track free between
+       them, strap and M7 pitches fixed together, free tracks counted after
+       the straps, supply pins at the top's M7 crossings.
+     - Floorplan check of free M6 tracks on the routed slice; top global
+       route; IR runs at both levels
+     - open
+   * - R10
+     - The size check allows 1.5 times ``cells``, and ``cells`` is twice the
+       estimate, so a synthesis of three times the estimate passes.
+     - medium
+     - None to the limits, which set ``cells`` at twice each level's
+       estimate by decision. ``PACK_LANES`` is set against the project's own
+       count.
+     - Cell counts of the first synthesis at both levels in the run table
+     - open
+   * - R11
+     - Coded-out FIFOs covering a credit round trip of at least 6 cycles add
+       15 to 30% to the top's flops.
+     - low
+     - The top's flop estimate is raised to about 13,000.
+     - First synthesis of the top, flops counted by unit
+     - open
+   * - S1
+     - Index X written repeatedly on port 0 goes to slice 0 every time;
+       slice 0 fills while slice 1 has free slots, and ready (dropped only
+       when neither slice has a slot) stays high, so the next X overwrites a
+       waiting tile or overtakes the older write in slice 1.
+     - high
+     - At a tile boundary ``tin{k}_ready`` stays high only if both slices of
+       the pair have a free slot, counting the tile now arriving.
+     - ``test=steer`` (repeated index on one port, memory model)
+     - open
+   * - S2
+     - With ``meta_ready`` low, a tile's record waits behind others after
+       its sectors have left; if in flight ended at coded-out, a second
+       write of the index could go to the other slice and its record overtake
+       the first, leaving a stale code. Tracking every queued record instead
+       would need 57,344 flops.
+     - high
+     - An index stays in flight until its record is accepted at the
+       metadata port, and each slice holds at most 16 unfinished tiles,
+       with tile-in ready held low at the cap.
+     - ``test=steer`` (meta_ready held low, second write of X after the
+       first's sectors)
+     - open
+   * - S3
+     - A stream of raw tiles writes the single-ported output SRAM for 16
+       consecutive cycles, during which no sector can be read, and the merge
+       gives the slice only 8 slots in the other 16, so only 8 of 16
+       sectors leave per 32 cycles.
+     - high
+     - Raw words pass through the transpose's subblock queue (at least eight
+       waiting words) and are written to the output SRAM only in alternate
+       cycles, opposite the cycles in which sectors are read.
+     - ``test=raw_rate``, ``slice:rate``
+     - open
