@@ -340,15 +340,17 @@ port                     dir    width  meaning
 Tile-in credits count input tile slots. The top's count for each slice
 starts at 0 in reset, and the slice pulses ``tin_credit`` four times, once a
 cycle, when its own reset ends, then once each time a slot frees. The top
-sends a tile only into a free slot and may leave gaps between its beats. A
-short or long tile reaches the slice as beats ending in ``tin_last`` with
-``tin_drop`` = 1, and the slice frees its slot without coding it.
+sends a tile only into a free slot and may leave gaps between its beats, in
+which the slice ignores the other tile-in inputs. A short or long tile reaches
+the slice as beats ending in ``tin_last`` with ``tin_drop`` = 1, and the slice
+frees its slot without coding it.
 
 Coded-out credits count entries of the top's coded-out buffer for that slice
 (3 each), and metadata credits count entries of the top's record queue for
 that slice (2 each). The slice's counts start at 3 and 2 in reset, and the top
 pulses the credit once for each entry that it frees. A slice sends a tile's
-record only after it has sent the tile's last sector.
+record only after it has sent the tile's last sector, and pulses
+``stat_tile_valid`` in the cycle in which it presents that sector.
 
 A slice asserts ``cout_valid`` at most every other cycle, and ``cfg_phase``
 sets which cycles it may use. Counting ``clk`` edges from the first edge at

@@ -1,0 +1,153 @@
+# Kopje-RTC implementation flow. Stages rerun when the content of their inputs changes (MD5 stamps under build/).
+
+LEVEL ?= rtc_slice
+THREADS ?= 8
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+LEVELS := rtc_slice kopje_rtc
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of: $(LEVELS))
+endif
+
+design_json = $(if $(filter kopje_rtc,$(1)),design.json,designs/$(1).json)
+stamp = $(PYTHON) flow/stamp.py
+openroad = LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
+  || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
+
+.PHONY: tech synth synth-timing floorplan pdn place cts route finish eco slice-place top-place slice-final top-final \
+  slice-views ci clean FORCE
+.SECONDARY:
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+tech: build/tech/tech.tcl
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+place: build/$(LEVEL)/4_place.odb
+cts: build/$(LEVEL)/5_1_cts.odb
+route: build/$(LEVEL)/5_2_route.odb
+finish: build/$(LEVEL)/6_final.gds
+eco: build/$(LEVEL)/eco/6_final.gds
+slice-place: build/rtc_slice/4_place.odb
+top-place: build/kopje_rtc/4_place.odb
+slice-final: build/rtc_slice/6_final.gds
+top-final: build/kopje_rtc/6_final.gds
+synth-timing: build/$(LEVEL)/reports/synth/timing.rpt
+
+# Technology
+build/tech/.tech.md5: FORCE
+	@$(stamp) $@ flow/tech_setup.py flow/tech/dont_use.txt flow/tech/layer_rc.csv --text "FLOW_HOME=$(FLOW_HOME)"
+
+build/tech/tech.tcl: build/tech/.tech.md5
+	$(PYTHON) flow/tech_setup.py
+
+# Synthesis
+build/%/.synth.md5: build/tech/.tech.md5 FORCE
+	@$(stamp) $@ --design $(call design_json,$*) flow/synth.tcl flow/synth_report.py flow/settings/$*.tcl build/tech/.tech.md5
+
+build/%/1_synth.v: build/%/.synth.md5 build/tech/tech.tcl
+	@mkdir -p build/$*/logs
+	LEVEL=$* yosys -c flow/synth.tcl > build/$*/logs/1_synth.log 2>&1 || { tail -n 30 build/$*/logs/1_synth.log; exit 1; }
+	@grep -A1 "^Flat netlist" build/$*/reports/synth/cells.rpt
+
+build/%/reports/synth/timing.rpt: build/%/1_synth.v flow/synth_timing.tcl sdc/%.func.sdc
+	LEVEL=$* sta -no_splash -exit flow/synth_timing.tcl > build/$*/logs/synth_timing.log 2>&1 || { tail -n 30 build/$*/logs/synth_timing.log; exit 1; }
+	@tail -n 1 build/$*/logs/synth_timing.log
+
+# Floorplan, with scan flops swapped in
+build/%/.floorplan.md5: build/%/1_synth.v $$(if $$(filter kopje_rtc,$$*),$$(slice_views)) FORCE
+	@$(stamp) $@ build/$*/1_synth.v build/tech/.tech.md5 flow/common.tcl flow/scan.tcl flow/floorplan.tcl \
+	  $(wildcard flow/floorplan_*.tcl) flow/settings/$*.tcl sdc/$*.func.sdc \
+	  $(if $(filter kopje_rtc,$*),$(slice_views))
+
+build/%/2_floorplan.odb: build/%/.floorplan.md5
+	$(call openroad,$*,flow/floorplan.tcl,2_floorplan)
+
+# Power grid
+build/%/.pdn.md5: build/%/2_floorplan.odb FORCE
+	@$(stamp) $@ build/$*/2_floorplan.odb flow/common.tcl flow/pdn.tcl $(wildcard flow/pdn_*.tcl) flow/settings/$*.tcl
+
+build/%/3_pdn.odb: build/%/.pdn.md5
+	$(call openroad,$*,flow/pdn.tcl,3_pdn)
+
+# Placement, with scan chains stitched
+build/%/.place.md5: build/%/3_pdn.odb FORCE
+	@$(stamp) $@ build/$*/3_pdn.odb flow/common.tcl flow/scan.tcl flow/place.tcl flow/settings/$*.tcl \
+	  $(wildcard flow/place_*.tcl) sdc/$*.func.sdc build/tech/.tech.md5
+
+build/%/4_place.odb: build/%/.place.md5
+	$(call openroad,$*,flow/place.tcl,4_place)
+
+# Clock tree, with setup and hold repair at the slow and fast corners
+top_views = $(if $(filter kopje_rtc,$(1)),$(slice_views))
+
+build/%/.cts.md5: build/%/4_place.odb $$(call top_views,$$*) FORCE
+	@$(stamp) $@ build/$*/4_place.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/cts.tcl \
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*)
+
+build/%/5_1_cts.odb: build/%/.cts.md5
+	$(call openroad,$*,flow/cts.tcl,5_1_cts)
+
+# Global and detailed route
+build/%/.route.md5: build/%/5_1_cts.odb FORCE
+	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*)
+
+build/%/5_2_route.odb: build/%/.route.md5
+	$(call openroad,$*,flow/route.tcl,5_2_route)
+
+# Fill, extraction, final timing, hand-off files and GDS
+build/%/.finish.md5: build/%/5_2_route.odb FORCE
+	@$(stamp) $@ build/$*/5_2_route.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/finish.tcl \
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*)
+
+build/%/6_final.odb build/%/6_final.gds: build/%/.finish.md5
+	$(call openroad,$*,flow/finish.tcl,6_final)
+
+# ECO on the final database, into build/<level>/eco/. ECO_SPEF_DIR names sign-off's parasitics
+# (CORNER.spef); without it the ECO extracts its own.
+ECO_SPEF_DIR ?=
+build/%/eco/.eco.md5: build/%/6_final.odb FORCE
+	@$(stamp) $@ build/$*/6_final.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/eco.tcl \
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) \
+	  $(wildcard $(ECO_SPEF_DIR)/*.spef) --text "spef=$(ECO_SPEF_DIR)"
+
+build/%/eco/5_2_route.odb: build/%/eco/.eco.md5
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call openroad,$*,flow/eco.tcl,eco)
+
+build/%/eco/6_final.gds: build/%/eco/5_2_route.odb build/%/.finish.md5
+	BUILD_DIR=build/$*/eco $(call openroad,$*,flow/finish.tcl,eco_final)
+
+# Slice views for the top, one session a corner, from the stage that SLICE_VIEWS_FROM names
+SLICE_VIEWS_FROM ?= 4_place
+slice_views := build/rtc_slice/views/rtc_slice.lef $(foreach corner,SS TT FF,build/rtc_slice/views/rtc_slice_$(corner).lib)
+slice-views: $(slice_views)
+
+build/rtc_slice/.views.md5: build/rtc_slice/$(SLICE_VIEWS_FROM).odb FORCE
+	@$(stamp) $@ build/rtc_slice/$(SLICE_VIEWS_FROM).odb build/tech/.tech.md5 flow/common.tcl flow/abstract.tcl \
+	  flow/settings/rtc_slice.tcl sdc/rtc_slice.func.sdc --text "from=$(SLICE_VIEWS_FROM)"
+
+build/rtc_slice/views/rtc_slice.lef: build/rtc_slice/.views.md5
+	@mkdir -p $(@D)
+	ABSTRACT_SOURCE=$(SLICE_VIEWS_FROM) ABSTRACT_VIEW=lef $(call openroad,rtc_slice,flow/abstract.tcl,views_lef)
+	mv build/rtc_slice/rtc_slice.lef $@
+
+build/rtc_slice/views/rtc_slice_%.lib: build/rtc_slice/.views.md5
+	@mkdir -p $(@D)
+	ABSTRACT_SOURCE=$(SLICE_VIEWS_FROM) ABSTRACT_VIEW=lib CORNER=$* $(call openroad,rtc_slice,flow/abstract.tcl,views_$*)
+	mv build/rtc_slice/rtc_slice_$*.lib $@
+
+# Continuous integration: sources and bench, the slice through placement, and each level's constraints
+ci:
+	signoff run signoff/kopje_rtc.toml --only lock,design,bench
+	$(MAKE) slice-place THREADS=$(THREADS)
+	signoff run signoff/rtc_slice.toml --early build/rtc_slice/4_place.odb
+	$(MAKE) synth LEVEL=kopje_rtc THREADS=$(THREADS)
+	signoff run signoff/kopje_rtc.toml --early build/kopje_rtc/1_synth.v
+
+clean:
+	rm -rf build/tech $(addprefix build/,$(LEVELS))
+
+FORCE:
