@@ -15,7 +15,7 @@ stamp = $(PYTHON) flow/stamp.py
 openroad = LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
   || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
-.PHONY: tech synth synth-timing floorplan pdn place cts route finish eco slice-place top-place slice-final top-final \
+.PHONY: tech synth synth-timing floorplan pdn place place-check cts route finish eco slice-place top-place slice-final top-final \
   slice-views ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
@@ -140,12 +140,25 @@ build/rtc_slice/views/rtc_slice_%.lib: build/rtc_slice/.views.md5
 	mv build/rtc_slice/rtc_slice_$*.lib $@
 
 # Continuous integration: sources and bench, the slice through placement, and each level's constraints
+# Checks of a placed level that stop the flow: constraints, unconstrained endpoints, macros, supply pins,
+# then the floorplan and scan targets
+place-check: build/$(LEVEL)/4_place.odb
+	$(call openroad,$(LEVEL),flow/check_place.tcl,check_place)
+	$(call openroad,$(LEVEL),scripts/check_floorplan.tcl,check_floorplan)
+	@tail -n 1 build/$(LEVEL)/logs/check_floorplan.log
+
+# The README's test command, which continuous integration runs on a clean checkout
+SIGNOFF_OUT := build/signoff
 ci:
-	signoff run signoff/kopje_rtc.toml --only lock,design,bench
-	$(MAKE) slice-place THREADS=$(THREADS)
-	signoff run signoff/rtc_slice.toml --early build/rtc_slice/4_place.odb
+	$(PYTHON) model/test_rtc_model.py
+	tests/unit/run_all.sh
+	signoff run signoff/rtc_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rtc_slice
+	signoff run signoff/kopje_rtc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_kopje_rtc
+	$(MAKE) place-check LEVEL=rtc_slice THREADS=$(THREADS)
+	signoff run signoff/rtc_slice.toml --early build/rtc_slice/4_place.odb --out $(SIGNOFF_OUT)/ci_rtc_slice_early
+	$(MAKE) slice-views THREADS=$(THREADS)
 	$(MAKE) synth LEVEL=kopje_rtc THREADS=$(THREADS)
-	signoff run signoff/kopje_rtc.toml --early build/kopje_rtc/1_synth.v
+	signoff run signoff/kopje_rtc.toml --early build/kopje_rtc/1_synth.v --out $(SIGNOFF_OUT)/ci_kopje_rtc_early
 
 clean:
 	rm -rf build/tech $(addprefix build/,$(LEVELS))

@@ -119,6 +119,9 @@ puts [exec cat $report_dir/summary.rpt]
 report_design_area > $report_dir/area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/drv.rpt
 
+# Buffers, taps and scan cells added since the power grid join the supply nets
+global_connect
+
 write_db $::build_dir/4_place.odb
 
 # Picture of the placed level. save_image needs the GUI, which runs headless here.
