@@ -55,19 +55,30 @@
    "tb/kopje_rtc_tb.sv"
   ],
   "inc": [],
-  "data": [
-   "tests/cases"
-  ],
-  "seconds": 40,
+  "data": [],
+  "timescale": "1ns/1ps",
+  "seconds": 30,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=stream +seed=1",
+   "+test=stream +seed=2 +axi_lag_ps=35",
+   "+test=directed",
+   "+test=same_index",
+   "+test=axi",
+   "+test=config",
+   "+test=reset_core",
+   "+test=reset_axi",
+   "+test=reset_both",
+   "+test=random +seed=1",
+   "+test=random +seed=2 +axi_lag_ps=100"
   ]
  },
  "spec": "doc/specification.rst",
  "model": "model/rtc_model.py",
  "macros": [
   "fakeram7_64x256",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "rtc_slice"
  ],
  "platform": "asap7",
  "goal": null,
