@@ -51,6 +51,31 @@ The fill pointer of the packer advances by at most ``38 + 8 x 16 = 166`` bits
 a cycle: the header of a group and eight fields of the widest kind (delta
 width 5 and mantissa width 11).
 
+Sizes
+~~~~~
+
+The plan estimated 27,000 cells and 6,000 flops for a slice and 16,000 cells and
+13,000 flops for the top. The first synthesis at full size, with ``PACK_LANES``
+at 8, gave the figures below (run table, runs 1 and 2). The slice is a third
+larger than planned, mostly in flops: the three-subblock queue and its output
+register alone hold 3,072 bits, and the packer keeps several 256-bit stages. We
+take the synthesized sizes as the plan from here: about 36,000 cells and
+10,200 flops a slice, and about 27,000 cells and 12,500 flops at the top. Both
+stay well inside the locked size bar (1.5 times ``cells``).
+
+==========  ======  =========  ============  ======  ==================
+level       cells   of which   flops         clock   size bar
+                    buffers                  gates   (cells x 1.5)
+==========  ======  =========  ============  ======  ==================
+rtc_slice   35,810  2,517      10,220        60      81,000
+kopje_rtc   26,892  about 0    12,524        113     48,000
+==========  ======  =========  ============  ======  ==================
+
+Per unit, the slice's coding pipeline takes 18,610 cells (the packer 14,133),
+the transpose 7,108, ingress 5,501, egress 4,294 and the metadata buffer 261. At
+the top the four coded-out buffers take 3,192 cells each, the four steering
+units 2,268 each, the metadata merge 2,392 and the counters 2,154.
+
 Slice
 -----
 
@@ -92,13 +117,23 @@ R1: a raw tile is read once and costs the same 16 reads as a coded one.
 Transpose and queue
 ~~~~~~~~~~~~~~~~~~~
 
+Ingress keeps, for each of its four tile slots, the base and widths of the 16
+groups and the raw flag; a slot is reused as soon as its last subblock has been
+read, because the queue entry carries its own copy. The tile descriptor (index
+and sector code) leaves seven cycles after the last beat, and a freed slot is
+returned as a credit two cycles after its last read.
+
 The transpose reads a subblock as four words in the cycles that ingress does
 not write. The write bursts are 16 cycles long, and in that time the packer
 uses two subblocks. The queue therefore holds at least two subblocks beyond the
 one being packed. Raw tiles pass through the same queue as words. They leave
 at one word every two cycles (the output SRAM's write phase), while up to 16
 reads arrive in the 16 free cycles, so the queue must hold at least eight
-waiting words (review case S3).
+waiting words (review case S3). The queue is the output register and two
+entries of four words, three subblocks in all. Each word goes from ``rd_out``
+straight into a gated queue register, and the regather into planes is fixed
+wiring at the queue's output, selected by one-hot registers so that no logic
+sits ahead of the 1,024-bit fanout.
 
 Coder
 ~~~~~
@@ -112,6 +147,14 @@ of one width, and the chunk length and the next fill pointer are computed a
 stage ahead from the widths that came with the subblock. The pointer register
 only steers the shifter, which is the plan's answer to its second known risk.
 
+The pipeline after the subblock register has six stages: the lane register
+(eight values and their predictors), the exponent and mantissa stage (deltas,
+zigzag residuals, header, chunk length), the field build with the first merge
+of pairs and the pointer add, two packer stages that merge and rotate the chunk
+by the pointer, and the stage that merges it with the partly filled word. A
+three-entry word queue follows, and the whole pipeline stalls only when that
+queue is full. A word leaves seven cycles after its subblock was taken.
+
 Egress and records
 ~~~~~~~~~~~~~~~~~~
 
@@ -119,7 +162,12 @@ The egress alternates a write phase and a read phase every cycle. Words from
 the coder (or raw words) are written to the output SRAM only in write phases,
 and sectors are read only in read phases, against the coded-out credits. A
 slice therefore sends at most one sector every two cycles, which lets the
-pair's merge use a one-entry holding register per slice. After a tile's last
+pair's merge take whichever slice is valid. The phase register starts from
+the static input ``cfg_phase``, 0 on the north slice of a pair and 1 on the
+south one, so the two slices of a pair never send in the same cycle. The egress
+takes each tile's descriptor into a per-slot table when the tile's first word is
+written, and it may start sending a tile's sectors before the whole tile is
+written. After a tile's last
 sector has been sent, its record goes into the metadata FIFO and a status pulse
 goes to the top's counters.
 
@@ -164,26 +212,39 @@ Coded-out and metadata
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each pair's sectors are merged at the pair's column, so one bus per pair runs
-east to that port's buffer (review finding R4). The buffer holds six entries per
-slice, which covers the credit round trip at one sector every two cycles per
-slice. A record is released only once its tile's last sector has been accepted
+east to that port's buffer (review finding R4). The merge is a plain select with
+no register, because the slices of a pair send in opposite cycles. The buffer
+holds six sectors per pair including the port register, and each slice starts
+with three credits. A sector presented after edge ``E`` is accepted at
+``E+2`` with ``cout{k}_ready`` high, and its credit can be spent on a sector
+presented after ``E+5``, so three credits keep a slice sending every other cycle
+with one cycle to spare. Records take the same way with two credits a slice. A record is released only once its tile's last sector has been accepted
 at the coded-out port, so a reader never sees a sector code before the sectors.
 
 Clocks and resets
 -----------------
 
 ``clk_axi`` is divided from ``clk`` by the clock controller, and its rising
-edges fall on every other rising edge of ``clk``. The SDC declares it as a
-generated clock of ``clk`` on its own pin, divided by two, with early and late
-source latency of 35 ps and 100 ps for the divider's delay (review finding R3),
-and the two domains are timed as synchronous. There are no synchronizers. The
+edges fall on every other rising edge of ``clk``. The SDC declares it on its own
+pin with a 2 ns period and edges aligned to ``clk``, with early and late source
+latency of 35 ps and 100 ps for the divider's delay (review finding R3), and the
+two domains are timed together as synchronous. The plan asked for a generated
+clock of ``clk``; a generated clock's source latency is taken from its master's
+path, so the window could not be stated on it, and a clock on the pin with the
+same waveform times the same paths. There are no synchronizers. The
 ``clk_axi`` tree is built to the insertion delay of the ``clk`` tree at the
 registers that cross between the domains.
 
 Each reset is registered in its own domain before use, but the port ready and
 valid registers are cleared at the first edge that samples the reset pin low,
 so no port accepts a transfer while the logic behind it is in reset (review
-finding R6).
+finding R6). The top reaches its logic and the slices through two reset
+registers, and each slice registers ``rst_n`` once more. The last valid or
+credit pulse that can be in flight between the top and a slice when the reset
+pin is first sampled low is captured one edge later, when every receiver is
+already in reset, so two edges would clear every handshake. The minimum length
+of 8 edges for ``rst_n`` and 4 ``clk_axi`` edges for ``rst_axi_n`` leaves margin
+over that and over the longest pipeline that a reset must clear.
 
 Test
 ----
@@ -193,6 +254,77 @@ so the chains invert). Each slice has eight chains, which the top stitches into
 its own chains 0 to 7; chain 8 holds the ``clk_axi`` registers, so no chain mixes
 the two clocks. Clock gates are the kit's ICG, opened by ``scan_en``, and the
 SRAMs' chip enables are held off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice's outline comes from its synthesized area at 54% utilization, where
+utilization counts the scan netlist's standard cells and the three SRAMs over
+the core. It is 138.528 um wide and 133.28 um high (core 136.35 x 130.95 um),
+54.4% full at the floorplan. The width is 14 pitches of the top's M7 straps
+less the 12 um channel, so every copy sits on the same M7 grid, and the height
+is an odd number of half M6 pitches, so a mirrored copy keeps its M6 tracks.
+
+The input SRAM ``u_in_buf`` stands in the north-west corner, mirrored so that
+its pins (all on one edge, on M4) face east into the logic. The output SRAM
+``u_out_buf`` stands in the north-east corner with its pins facing west, and the
+metadata SRAM ``u_meta_buf`` beside it with a 10 um pin channel. Strips in front
+of the SRAM pin edges are held at half density during global placement to leave
+room for hold buffers. Tile-in pins are on the west edge and coded-out pins on
+the east edge, both in the southern half; metadata, configuration, status,
+reset, scan and clock pins are on the south edge, which faces the channel
+between the top's rows. Signals use M1 to M6.
+
+The slice's grid has M1 and M2 rails, M5 straps of 0.12 um on a 5.4 um pitch
+(which also reach the SRAMs' supply pins) and M6 strap pairs. Between the pairs
+every third M6 track is reserved for the top (review finding R9). A strap wider
+than 0.033 um needs 0.072 um to its neighbours, so a pair cannot sit between
+reserved tracks 0.192 um apart; instead each pair (two 0.16 um straps 0.096 um
+apart) takes 9 tracks of every 96, on a 6.144 um pitch. Of the slice's 2,083 M6
+tracks, 695 are reserved, and after the 21 strap pairs 632 stay free for the
+top. The supply pins are the M6 strap sections under the top's M7 straps (252
+for VDD and 252 for VSS), so the slice's own IR check feeds the grid where the
+top will.
+
+Top
+~~~
+
+The top places the slices in two rows of four on a 642.384 x 295.11 um die.
+Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) and
+slice ``2k+1`` in the south row (MX), so that both south pin edges face the
+12 um channel between the rows. Columns are 150.528 um apart with 12 um
+channels. A west strip of about 10 um holds the tile-in port registers, an east
+strip of about 40 um the coded-out buffers and the metadata merge, and a north
+strip of about 10 um the register block and counters. Each pair's column
+registers, trackers and merge are fenced into the channel beside the pair.
+
+The top's grid has M7 straps of 0.544 um on a 10.752 um pitch, joined to the
+slices' M6 pins by via arrays, and M8 and M9 straps of 1.6 um on 21.6 um and
+43.008 um pitches.
+
+Each vertical cut between columns carries the tile-in buses of the pairs east
+of it, the coded-out and record buses of the pairs west of it, and their
+credits. From the RTL's bus widths (tile-in 293 wires a pair, coded-out 291,
+records 33, credits and tracker pops a few):
+
+=============================  =======  ===========  =========  ========
+cut                            tile-in  coded-out    credits    wires
+                                        and records
+=============================  =======  ===========  =========  ========
+west strip to column 0         1,172    0            16         1,188
+column 0 to column 1           879      324          24         1,227
+column 1 to column 2           586      648          24         1,258
+column 2 to column 3           293      972          28         1,293
+column 3 to east strip         0        1,296        16         1,312
+=============================  =======  ===========  =========  ========
+
+Against them stand the middle channel's M4 and M6 (250 and 187 tracks) and the
+632 free M6 tracks over each row of slices, 1,701 tracks in all, so the worst
+cut is about 77% full. This count is an estimate; the top's global route is the
+check (review finding R4).
 
 Timing budgets
 --------------
