@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with the SDC's
+derates and uncertainty; before the clock tree, clocks are ideal. Area is the
+die; cells count the synthesized netlist (buffers and ties included) or the
+placed instances where the stage is placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - 1
+     - 3523231
+     - kopje_rtc
+     - synthesis (first top)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 66,555
+     - `01 <records/01-top-first-synthesis.rst>`_
+   * - 2
+     - aa2f5d5
+     - kopje_rtc
+     - synthesis
+     - +17.3 (no wires)
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - 26,892
+     - `01 <records/01-top-first-synthesis.rst>`_
+   * - 3
+     - aa2f5d5
+     - rtc_slice
+     - synthesis
+     - +219.5 (no wires)
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - 35,810
+     - `02 <records/02-slice-placement.rst>`_
+   * - 4
+     - 3233a2e
+     - rtc_slice
+     - placement
+     - +128.1
+     - 0
+     - +29.3
+     - --
+     - --
+     - 18,463
+     - 37,889
+     - `02 <records/02-slice-placement.rst>`_
+   * - 5
+     - 3523231
+     - kopje_rtc
+     - placement (legalization stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 189,574
+     - 70,733 + 46,482 buffers
+     - `03 <records/03-top-placement-first.rst>`_
