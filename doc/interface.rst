@@ -285,14 +285,20 @@ Counters follow events at the ports: ``TILES_IN{k}`` the beat with
 beat of a short tile or the 16th beat of a long one, ``SECTORS_OUT`` and
 ``RECORDS_OUT`` the acceptance on their ports. Each of these counters changes
 two ``clk`` edges after its event. A read returns the counters as they were
-just before the ``clk`` edge at which ``axi_rvalid`` rises (``V``), so it
-counts the events accepted up to edge ``V-3`` and none from ``V-2`` on. With
-the R channel free, ``V`` is two ``clk`` edges after the AR handshake (``A``),
-and the read therefore counts every event before ``A`` and none from ``A``
-on. ``TILES_CODED`` and ``TILES_RAW`` count a tile when its slice reports it,
-which is no later than the acceptance of its last sector, and may be earlier
-while that sector waits in the top. A read can therefore include a tile whose
-last sector has not yet been accepted.
+just before the ``clk`` edge ``V-1``, where ``V`` is the ``clk`` edge at which
+the read data is loaded into ``axi_rdata`` (``axi_rvalid`` rises there, or stays
+high when the previous read's data is taken at the same edge), so it counts the events accepted up to edge ``V-4`` and
+none from ``V-3`` on. The counter is copied at ``V-1`` into a ``clk`` register
+that changes only on the ``clk`` edges between ``clk_axi`` edges, so the value
+does not depend on how far ``clk_axi`` lags ``clk``. With the R channel free,
+``V`` is two ``clk`` edges after the AR handshake (``A``), and the read
+therefore counts every event up to edge ``A-2`` and none from ``A-1`` on. For
+example, with the AR handshake at edge 100, ``axi_rvalid`` rises at edge 102
+and the read counts a tile whose last beat is accepted at edge 98 but not one
+whose last beat is accepted at edge 99. ``TILES_CODED`` and ``TILES_RAW``
+count a tile when its slice reports it, which is no later than the acceptance
+of its last sector, and may be earlier while that sector waits in the top. A
+read can therefore include a tile whose last sector has not yet been accepted.
 
 ``CLEAR`` clears the counters on edges ``B+2`` and ``B+3``. Events accepted up
 to edge ``B+1`` are cleared and events from ``B+2`` on are counted. A read

@@ -178,12 +178,9 @@ module kopje_rtc (
   logic [3:0]       tile_dropped;
   logic [3:0]       sector_accepted;
   logic [7:0]       record_accepted;
-  logic [3:0][31:0] tiles_in;
-  logic [3:0][31:0] tiles_dropped;
-  logic [31:0]      tiles_coded;
-  logic [31:0]      tiles_raw;
-  logic [31:0]      sectors_out;
-  logic [31:0]      records_out;
+  logic             axi_phase;
+  logic [3:0]       count_select;
+  logic [31:0]      count_value;
 
   rtc_axil_regs u_regs (
     .clk_axi          (clk_axi),
@@ -208,12 +205,9 @@ module kopje_rtc (
     .ctrl_code_en     (ctrl_code_en),
     .ctrl_max_sectors (ctrl_max_sectors),
     .clear            (clear),
-    .tiles_in         (tiles_in),
-    .tiles_dropped    (tiles_dropped),
-    .tiles_coded      (tiles_coded),
-    .tiles_raw        (tiles_raw),
-    .sectors_out      (sectors_out),
-    .records_out      (records_out)
+    .axi_phase        (axi_phase),
+    .count_select     (count_select),
+    .count_value      (count_value)
   );
 
   rtc_counters u_counters (
@@ -230,12 +224,9 @@ module kopje_rtc (
     .tile_raw         (slice_stat_raw),
     .sector_accepted  (sector_accepted),
     .record_accepted  (record_accepted),
-    .tiles_in         (tiles_in),
-    .tiles_dropped    (tiles_dropped),
-    .tiles_coded      (tiles_coded),
-    .tiles_raw        (tiles_raw),
-    .sectors_out      (sectors_out),
-    .records_out      (records_out)
+    .axi_phase        (axi_phase),
+    .count_select     (count_select),
+    .count_value      (count_value)
   );
 
   // Merged coded-out buses by pair, sector acceptance by slice

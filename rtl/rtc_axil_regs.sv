@@ -1,8 +1,7 @@
 // AXI4-Lite register slave on clk_axi: ID, CTRL, INFO, CLEAR and the counter read-out.
 // Write address and data are held in their own registers until both are present, then the write takes
-// effect together with the response. A read address is held for one cycle and the data is registered.
-// The counters come from the clk domain and are read directly, which is safe because clk_axi is
-// synchronous to clk.
+// effect together with the response. A read address is held until its data is registered. Counter values
+// come from a snapshot register in the clk domain, which the address register selects.
 module rtc_axil_regs (
   input  logic            clk_axi,
   input  logic            rst_axi_n,
@@ -29,12 +28,9 @@ module rtc_axil_regs (
   output logic [3:0]      ctrl_max_sectors,
   output logic            clear,
 
-  input  logic [3:0][31:0] tiles_in,
-  input  logic [3:0][31:0] tiles_dropped,
-  input  logic [31:0]      tiles_coded,
-  input  logic [31:0]      tiles_raw,
-  input  logic [31:0]      sectors_out,
-  input  logic [31:0]      records_out
+  output logic            axi_phase,
+  output logic [3:0]      count_select,
+  input  logic [31:0]     count_value
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4B52_5443;
@@ -43,16 +39,27 @@ module rtc_axil_regs (
   localparam logic [9:0] ADDR_CTRL    = 10'h001;
   localparam logic [9:0] ADDR_INFO    = 10'h002;
   localparam logic [9:0] ADDR_CLEAR   = 10'h003;
-  localparam logic [9:0] ADDR_CODED   = 10'h00C;
-  localparam logic [9:0] ADDR_RAW     = 10'h00D;
-  localparam logic [9:0] ADDR_SECTORS = 10'h00E;
-  localparam logic [9:0] ADDR_RECORDS = 10'h00F;
 
   logic rst_q;
 
   always_ff @(posedge clk_axi) begin
     rst_q <= rst_axi_n;
   end
+
+  // clk_axi phase for the clk domain
+  // The phase stops while rst_q is low, and the clk-side snapshot then loads on every clk edge. It is back in
+  // step from the second clk_axi edge after release, the first at which a read can take the snapshot.
+  logic phase_q;
+
+  always_ff @(posedge clk_axi) begin
+    if (!rst_q) begin
+      phase_q <= 1'b0;
+    end else begin
+      phase_q <= ~phase_q;
+    end
+  end
+
+  assign axi_phase = phase_q;
 
   // Write channel
   logic        aw_full_q;
@@ -152,21 +159,18 @@ module rtc_axil_regs (
     end
   end
 
+  assign count_select = ar_addr_q[3:0];
+
+  // Read data, with the counters at 0x010 to 0x03C
   always_comb begin
     read_value = 32'd0;
     case (ar_addr_q)
-      ADDR_ID:      read_value = ID_VALUE;
-      ADDR_CTRL:    read_value = {24'd0, max_sectors_q, 3'd0, code_en_q};
-      ADDR_INFO:    read_value = {24'd0, 4'(rtc_pkg::NUM_SLICES), 4'(rtc_pkg::PACK_LANES)};
-      ADDR_CODED:   read_value = tiles_coded;
-      ADDR_RAW:     read_value = tiles_raw;
-      ADDR_SECTORS: read_value = sectors_out;
-      ADDR_RECORDS: read_value = records_out;
+      ADDR_ID:   read_value = ID_VALUE;
+      ADDR_CTRL: read_value = {24'd0, max_sectors_q, 3'd0, code_en_q};
+      ADDR_INFO: read_value = {24'd0, 4'(rtc_pkg::NUM_SLICES), 4'(rtc_pkg::PACK_LANES)};
       default: begin
-        if (ar_addr_q[9:2] == 8'h01) begin
-          read_value = tiles_in[ar_addr_q[1:0]];
-        end else if (ar_addr_q[9:2] == 8'h02) begin
-          read_value = tiles_dropped[ar_addr_q[1:0]];
+        if (ar_addr_q[9:4] == 6'd0 && ar_addr_q[3:2] != 2'd0) begin
+          read_value = count_value;
         end
       end
     endcase

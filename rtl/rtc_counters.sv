@@ -1,4 +1,4 @@
-// Core-domain side of the register block: event counters and the copies of CTRL and CLEAR
+// Core-domain side of the register block: event counters, the copies of CTRL and CLEAR, and the read snapshot
 module rtc_counters (
   input  logic             clk,
   input  logic             local_rst_n,
@@ -16,12 +16,9 @@ module rtc_counters (
   input  logic [3:0]       sector_accepted,
   input  logic [7:0]       record_accepted,
 
-  output logic [3:0][31:0] tiles_in,
-  output logic [3:0][31:0] tiles_dropped,
-  output logic [31:0]      tiles_coded,
-  output logic [31:0]      tiles_raw,
-  output logic [31:0]      sectors_out,
-  output logic [31:0]      records_out
+  input  logic             axi_phase,
+  input  logic [3:0]       count_select,
+  output logic [31:0]      count_value
 );
 
   // Copies from the clk_axi domain
@@ -88,6 +85,13 @@ module rtc_counters (
   end
 
   // Counters
+  logic [3:0][31:0] tiles_in;
+  logic [3:0][31:0] tiles_dropped;
+  logic [31:0]      tiles_coded;
+  logic [31:0]      tiles_raw;
+  logic [31:0]      sectors_out;
+  logic [31:0]      records_out;
+
   always_ff @(posedge clk) begin
     if (!local_rst_n || clear_q) begin
       tiles_in      <= '0;
@@ -107,5 +111,47 @@ module rtc_counters (
       records_out <= records_out + {30'd0, record_count_q};
     end
   end
+
+  // Read snapshot
+  // The clk_axi read register samples the snapshot 35 to 100 ps after a clk edge, so the snapshot loads only on
+  // the clk edges between clk_axi edges, and silicon and zero-delay simulation read the same value at any lag.
+  // The clk_axi phase register flips at every clk_axi edge, so two equal samples of it mean that the next clk
+  // edge falls between clk_axi edges.
+  logic        phase_seen_q;
+  logic        phase_last_q;
+  logic        snapshot_load;
+  logic [31:0] selected;
+  logic [31:0] snapshot_q;
+
+  always_ff @(posedge clk) begin
+    phase_seen_q <= axi_phase;
+    phase_last_q <= phase_seen_q;
+  end
+
+  assign snapshot_load = phase_seen_q == phase_last_q;
+
+  // Word addresses 0x004 to 0x00F, the register block masks the others
+  always_comb begin
+    case (count_select[3:2])
+      2'd1: selected = tiles_in[count_select[1:0]];
+      2'd2: selected = tiles_dropped[count_select[1:0]];
+      default: begin
+        case (count_select[1:0])
+          2'd0: selected = tiles_coded;
+          2'd1: selected = tiles_raw;
+          2'd2: selected = sectors_out;
+          default: selected = records_out;
+        endcase
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot_load) begin
+      snapshot_q <= selected;
+    end
+  end
+
+  assign count_value = snapshot_q;
 
 endmodule

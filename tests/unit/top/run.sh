@@ -16,7 +16,7 @@ case $test in
   tb_tile_steer) files+=("$rtl/rtc_tile_steer.sv") ;;
   tb_out_merge)  files+=("$rtl/rtc_out_merge.sv" "$rtl/rtc_cout_fifo.sv") ;;
   tb_meta_merge) files+=("$rtl/rtc_meta_merge.sv") ;;
-  tb_axil_regs)  files+=("$rtl/rtc_axil_regs.sv") ;;
+  tb_axil_regs)  files+=("$rtl/rtc_axil_regs.sv" "$rtl/rtc_counters.sv") ;;
   tb_kopje_rtc)
     slice_files=("$rtl"/rtc_sram_64x256.sv "$rtl"/rtc_sram_256x32.sv "$rtl"/rtc_ingress.sv "$rtl"/rtc_transpose.sv
                  "$rtl"/rtc_coder.sv "$rtl"/rtc_exp_coder.sv "$rtl"/rtc_mant_predictor.sv "$rtl"/rtc_pack.sv
