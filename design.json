@@ -89,8 +89,7 @@
  "flow": {
   "config": "flow/settings/kopje_rtc.tcl",
   "sdc": [
-   "sdc/kopje_rtc.func.sdc",
-   "sdc/kopje_rtc.shift.sdc"
+   "sdc/kopje_rtc.func.sdc"
   ]
  }
 }

@@ -70,8 +70,7 @@
  "flow": {
   "config": "flow/settings/rtc_slice.tcl",
   "sdc": [
-   "sdc/rtc_slice.func.sdc",
-   "sdc/rtc_slice.shift.sdc"
+   "sdc/rtc_slice.func.sdc"
   ]
  }
 }

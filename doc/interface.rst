@@ -98,7 +98,9 @@ sector and no record.
 after a beat with ``tin{k}_last`` is accepted, or while no tile is in
 progress. It is 0 while either slice of the pair has no free tile slot (the
 tile now arriving counted), while either slice of the pair has its limit of
-unfinished tiles (see ordering below), and during reset.
+unfinished tiles (see ordering below), and during reset. Otherwise it is 1. A slot that a
+slice frees, or a record that the metadata port accepts, reaches ``tin{k}_ready``
+within 32 ``clk`` cycles.
 
 Coded-out
 ~~~~~~~~~

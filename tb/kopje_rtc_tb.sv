@@ -13,6 +13,10 @@ module kopje_rtc_tb;
   // Unfinished tiles a slice may hold
   localparam int SLICE_LIMIT = 8;
 
+  // Input tile slots of a slice, and the cycles that we allow a freed slot's credit to reach tin ready
+  localparam int SLICE_SLOTS = 4;
+  localparam int SLOT_MARGIN = 32;
+
   // Quiet cycles after a CTRL write before tiles that must see it
   localparam int CONFIG_SETTLE = 16;
 
@@ -229,8 +233,8 @@ module kopje_rtc_tb;
     finished = 1;
     $display("SUMMARY %s: %0d cycles, %0d tiles checked (%0d raw), %0d dropped, %0d lost in reset, %0d reads checked, %0d resumes checked",
              test_name, cycle, stat_checked, stat_raw, stat_dropped, stat_lost, reads_checked, resume_checked);
-    $display("SUMMARY %0d record beats with two records, %0d records overtaken by a later version's sectors, %0d CTRL writes cut off by rst_axi_n",
-             stat_pairs, stat_overtaken, stat_cut_off);
+    $display("SUMMARY %0d record beats with two records, %0d records overtaken by a later version's sectors, %0d CTRL writes cut off by rst_axi_n, %0d tile boundaries with ready checked",
+             stat_pairs, stat_overtaken, stat_cut_off, ready_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -793,11 +797,13 @@ module kopje_rtc_tb;
       end else if (frame_count[port] < 16) begin
         cum[EVENT_DROPPED + port]++;
         stat_dropped++;
+        slot_event[port] = cycle;
       end
       frame_count[port] = 0;
     end else if (frame_count[port] == 16) begin
       cum[EVENT_DROPPED + port]++;
       stat_dropped++;
+      slot_event[port] = cycle;
     end
   endfunction
 
@@ -838,6 +844,14 @@ module kopje_rtc_tb;
     if (cout_last[port]) begin
       t_sectors_done[slot] = 1;
       t_last_cycle[slot] = cycle;
+      if (hold_armed[port] && index == hold_index[port]) begin
+        cout_hold[port] = 1;
+        hold_armed[port] = 0;
+      end
+    end
+    if (hold_first[port] && index == hold_index[port]) begin
+      cout_hold[port] = 1;
+      hold_first[port] = 0;
     end
     if (t_bad[slot]) begin
       return;
@@ -932,6 +946,7 @@ module kopje_rtc_tb;
     end
     slot = id % POOL;
     remove_flight(port, id);
+    slot_event[port] = cycle;
     t_busy[slot] = 0;
     mem_code[index] = code;
 
@@ -997,6 +1012,7 @@ module kopje_rtc_tb;
         stat_lost++;
       end
       flight_count[k] = 0;
+      slot_event[k] = cycle;
     end
     for (int j = 0; j < EVENTS; j++) begin
       cum[j] = 0;
@@ -1039,6 +1055,12 @@ module kopje_rtc_tb;
 
   // resume after rst_n
   longint core_release;
+
+  // Ready must be 1 after a tile boundary while the port has fewer unfinished tiles than a slice has
+  // slots, and no tile of the port has freed a slot lately (a dropped tile, a record or rst_n)
+  longint slot_event [4];
+  bit [3:0] ready_expected;
+  int ready_checked;
   bit [3:0] resume_wait;
   int resume_checked;
 
@@ -1063,6 +1085,14 @@ module kopje_rtc_tb;
         end
         if (meta_valid !== 1'b0) begin
           report_error("meta_valid is 1 after an edge that sampled rst_n low");
+        end
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        ready_checked += int'(ready_expected[k] && prev_rst_n);
+        if (ready_expected[k] && prev_rst_n && tin_ready[k] !== 1'b1) begin
+          report_error($sformatf("tin%0d_ready 0 after a tile boundary with %0d unfinished tiles on the port", k,
+                                 flight_count[k]));
         end
       end
 
@@ -1149,6 +1179,10 @@ module kopje_rtc_tb;
       end
       if (!rst_n) begin
         core_reset_edge();
+      end
+      for (int k = 0; k < 4; k++) begin
+        ready_expected[k] = rst_n && ready_may_change[k] && flight_count[k] < SLICE_SLOTS &&
+                            cycle - core_release > SLOT_MARGIN && cycle - slot_event[k] > SLOT_MARGIN;
       end
     end
     record_history();
@@ -1370,6 +1404,11 @@ module kopje_rtc_tb;
   bit meta_hold;
   bit [3:0] cout_hold;
 
+  // coded-out of a port is held from the acceptance of this tile's last sector, or of its first
+  logic [27:0] hold_index [4];
+  bit [3:0] hold_armed;
+  bit [3:0] hold_first;
+
   initial begin
     forever begin
       core_step();
@@ -1441,7 +1480,8 @@ module kopje_rtc_tb;
   // Reads are checked here against the bench's own state. The clk edge under
   // the coming clk_axi edge is cycle - 1, because its own sample has already
   // run, and a valid first seen here rose at the clk_axi edge before, two clk
-  // edges earlier.
+  // edges earlier. A counter read counts the events up to edge V-4, where V is
+  // the clk edge at which rvalid rose.
   function automatic void check_read(input logic [11:0] address, input logic [31:0] data, input longint rise);
     logic [31:0] expected;
     reads_checked++;
@@ -1455,7 +1495,7 @@ module kopje_rtc_tb;
       ADDR_CLEAR[11:2]: expected = 32'd0;
       10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00A, 10'h00B, 10'h00C, 10'h00D, 10'h00E,
       10'h00F: begin
-        check_counter_read(address, data, rise - 3);
+        check_counter_read(address, data, rise - 4);
         expected = data;
       end
       default: expected = 32'd0;
@@ -2261,7 +2301,161 @@ module kopje_rtc_tb;
     drain(8000);
     check_wanted();
     check_counters();
+
+    // the in-flight rule with the other choices of slice against it
+    chain_rounds(3);
+    deep_rounds(16);
+    order_rounds(8);
+    check_counters();
     $display("records overtaken by a later version's sectors: %0d", stat_overtaken);
+  endtask
+
+  // Writes of one index on every port while coded-out and metadata are held, so that one slice takes them
+  // all, up to its limit of unfinished tiles. The last is whole and follows a one-beat tile of the same
+  // index, which takes a slot without being coded. Rounds of 3, 5 and 11 writes.
+  task automatic chain_rounds(input int rounds);
+    tile_t beats;
+    logic [27:0] index [4];
+
+    set_backpressure(100, 100, 0, 1);
+    for (int r = 0; r < rounds; r++) begin
+      meta_hold = 1;
+      cout_hold = '1;
+      for (int k = 0; k < 4; k++) begin
+        index[k] = fresh_index(k);
+        for (int j = 0; j < 3 + r * r * 2; j++) begin
+          if (j % 2 == 0) begin
+            make_sectors(5, 16, beats);
+          end else begin
+            make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+          end
+          push_job(k, index[k], beats, 16);
+        end
+        push_job(k, index[k], beats, 1);
+        make_sectors(5, 5, beats);
+        want(k, index[k], beats, 4'd5, "write after a one-beat tile of one index");
+      end
+      wait_cycles(400);
+      cout_hold = '0;
+      wait_cycles(100);
+      meta_hold = 0;
+      drain(4000);
+      check_wanted();
+    end
+  endtask
+
+  // Two writes of index X on every port behind three writes each of A and B, which take one slice each,
+  // and a fourth write and a dropped tile of each after it. Coded-out is held from the first sector of X,
+  // while the records of the tiles before it leave, and then the second write of X is sent.
+  task automatic deep_rounds(input int rounds);
+    tile_t beats;
+    logic [27:0] index [4];
+    logic [27:0] chain [2];
+    int waited;
+
+    set_backpressure(100, 100, 0, 1);
+    for (int r = 0; r < rounds; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        chain[0] = fresh_index(k);
+        chain[1] = fresh_index(k);
+        for (int j = 0; j < 6; j++) begin
+          make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+          push_job(k, chain[j % 2], beats, 16);
+        end
+        index[k] = fresh_index(k);
+        make_sectors(5, 16, beats);
+        push_job(k, index[k], beats, 16);
+        hold_index[k] = index[k];
+        hold_first[k] = 1;
+        for (int j = 0; j < 2; j++) begin
+          make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+          push_job(k, chain[(j + r / 2) % 2], beats, 16);
+          push_job(k, chain[(j + r / 2) % 2], beats, 2 + (r + j) % 14);
+        end
+      end
+      waited = 0;
+      while (hold_first != 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(40 + r % 8);
+      for (int k = 0; k < 4; k++) begin
+        make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+        want(k, index[k], beats, 4'd3, "second write of a tile behind others");
+      end
+      wait_cycles(60);
+      cout_hold = '0;
+      hold_first = '0;
+      drain(4000);
+      check_wanted();
+    end
+  endtask
+
+  // Two writes of index X on every port, the first large and held in coded-out, the second small and
+  // sent after the pair's input slots have emptied. Around the first, the slice of X takes a write of an
+  // index E, whose record is let out while X waits, then a second write of E and a dropped tile of E.
+  // Tiles G fill the other slice first, so that E and X go to the same one. A second write of X sent to
+  // the other slice would overtake the first.
+  task automatic order_rounds(input int rounds);
+    tile_t beats;
+    tile_t first;
+    tile_t second;
+    logic [27:0] index [4];
+    logic [27:0] other;
+    int waited;
+    int drop_length [5];
+
+    drop_length[0] = 2;
+    drop_length[1] = 17;
+    drop_length[2] = 9;
+    drop_length[3] = 20;
+    drop_length[4] = 15;
+    set_backpressure(100, 100, 0, 1);
+    for (int r = 0; r < rounds; r++) begin
+      meta_hold = 1;
+      for (int k = 0; k < 4; k++) begin
+        if (r % 2 == 1) begin
+          make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+          push_job(k, fresh_index(k), beats, 16);
+        end
+        other = fresh_index(k);
+        for (int j = 0; j < 3; j++) begin
+          make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+          push_job(k, other, beats, 16);
+        end
+        other = fresh_index(k);
+        make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+        push_job(k, other, beats, 16);
+        hold_index[k] = other;
+        hold_armed[k] = 1;
+        index[k] = fresh_index(k);
+        make_sectors(5, 16, first);
+        push_job(k, index[k], first, 16);
+        make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), beats);
+        want(k, other, beats, 4'd3, "second write of a tile beside a held one");
+        push_job(k, other, beats, drop_length[r % 5]);
+      end
+
+      // records out while the first tiles wait
+      waited = 0;
+      while (hold_armed != 0 && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(r / 2 % 8);
+      meta_hold = 0;
+      wait_cycles(150);
+
+      for (int k = 0; k < 4; k++) begin
+        make_flat(5, random_value(5), random_value(5), random_value(5), random_value(5), second);
+        want(k, index[k], second, 4'd3, "second write of a tile held in coded-out");
+      end
+      wait_cycles(60);
+      cout_hold = '0;
+      hold_armed = '0;
+      drain(4000);
+      check_wanted();
+    end
   endtask
 
   // Register block on its own
@@ -2737,7 +2931,7 @@ module kopje_rtc_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "reset_core": watchdog_cycles = 40000;
-      "stream", "axi", "random": watchdog_cycles = 30000;
+      "stream", "axi", "random", "same_index": watchdog_cycles = 30000;
       default: watchdog_cycles = 20000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -2803,6 +2997,8 @@ module kopje_rtc_tb;
     end
     cout_ready = '0;
     cout_hold = '0;
+    hold_armed = '0;
+    hold_first = '0;
     meta_ready = 1'b0;
     meta_hold = 0;
     meta_percent = 100;
@@ -2874,6 +3070,11 @@ module kopje_rtc_tb;
     window_end = 0;
     window_beats = 0;
     resume_wait = '0;
+    ready_expected = '0;
+    ready_checked = 0;
+    for (int k = 0; k < 4; k++) begin
+      slot_event[k] = 0;
+    end
     ready_may_change = '1;
     meta_offered = 0;
 
