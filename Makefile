@@ -153,7 +153,7 @@ ci:
 	$(PYTHON) model/test_rtc_model.py
 	tests/unit/run_all.sh
 	signoff run signoff/rtc_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rtc_slice
-	signoff run signoff/kopje_rtc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_kopje_rtc
+	signoff run signoff/kopje_rtc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_kopje_rtc
 	$(MAKE) place-check LEVEL=rtc_slice THREADS=$(THREADS)
 	signoff run signoff/rtc_slice.toml --early build/rtc_slice/4_place.odb --out $(SIGNOFF_OUT)/ci_rtc_slice_early
 	$(MAKE) slice-views THREADS=$(THREADS)

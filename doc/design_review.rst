@@ -8,7 +8,8 @@ failing case. A second reading of the plan and the requirements later added
 three cases, S1 to S3. Nothing was run in either reading. The table keeps each
 finding, its fix and the test or run that covers it. The test names are runs
 of the top-level testbench (``test=NAME``), of the slice testbench
-(``slice:NAME``) or flow runs.
+(``slice:NAME``) or flow runs. A run counts as covered where it passes in the
+sign-off command's bench check of its level.
 
 State is one of: *covered* (the named test or run exists and passes),
 *failing* (it exists and fails; listed in ``tb/pending`` or
@@ -30,15 +31,17 @@ Findings
      - state
    * - R1
      - A tile whose groups all have delta width 3 and mantissa width 11
-       (4,032 bits) is found raw only after packing: 48 reads of the input
+       (4,016 bits by the format's ``38 + 16 dw + 15 mw``; the review wrote
+       4,032) is found raw only after packing: 48 reads of the input
        SRAM and up to 18 words into a 16-word output slot, so the block falls
        to 85 bytes a cycle.
      - high
      - Ingress sums each group's coded size as the beats arrive and decides
        raw at the last beat. A raw tile skips the coder and is read once.
-     - ``test=workload`` (mixed), ``test=raw_rate`` (raw by size and NaN at
-       full rate), ``test=directed`` (15 and 16 sectors, dw 5 with mw 11)
-     - open
+     - ``test=workload`` (mixed, raw by size, NaN and 15-sector streams at
+       full rate, 128 bytes a cycle each), ``test=directed`` (3,840 and
+       3,841 bits, dw 5 with mw 11), ``slice:workload``
+     - covered
    * - R2
      - Tile X (15 sectors) goes to slice 0 and a second write of X (3
        sectors) to slice 1; the second write's sectors and record land first,
@@ -48,8 +51,8 @@ Findings
        slice; each slice is in order end to end; an index is never in
        flight on two ports (integration rule).
      - ``test=directed`` (back-to-back writes of one index, coded, raw by
-       size and NaN, against a memory model)
-     - open
+       size and NaN), ``test=same_index``, against a memory model
+     - covered
    * - R3
      - With both clock pins taken as switching together, a counter bit
        into the AXI read-data register meets hold at FF by a few ps, while
@@ -59,7 +62,8 @@ Findings
        controller's window, and the ``clk_axi`` tree built to the ``clk``
        insertion at crossing registers.
      - Sign-off timing in ``func`` at SS and FF with the window in the
-       SDC; the project's skew script at the crossing registers
+       SDC; the project's skew script at the crossing registers; the
+       bench runs clk_axi 35, 60 and 100 ps late
      - open
    * - R4
      - With the coded-out merge in the east strip, six 291-bit buses and the
@@ -80,7 +84,7 @@ Findings
        dropped whole and counted.
      - ``test=reset_core`` (rst_n mid-tile with the crossbar continuing),
        ``test=directed`` (short and long tiles)
-     - open
+     - covered
    * - R6
      - Ready and valid registers cleared by the registered reset accept a
        write one edge after ``rst_axi_n`` is sampled, and after release the
@@ -90,8 +94,8 @@ Findings
        the reset pin low. Tile-in credits start at zero and each slice
        returns its own when its reset ends.
      - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``,
-       ``slice:reset``
-     - open
+       ``slice:reset_mid``, ``slice:reset_first``
+     - covered
    * - R7
      - A flat tile of RGBA (0.2, 0.4, 0.6, 1.0) predicts its top-left
        mantissa from zero, so its widths are 11, 11, 9 and 0 and it takes
@@ -99,16 +103,17 @@ Findings
      - medium
      - The top-left mantissa travels unchanged in a 38-bit header and is
        left out of the width, so a flat tile takes 3 sectors.
-     - Model self-check; ``test=directed`` (flat tiles, the RGBA tile)
-     - open
+     - Model self-check; ``test=directed`` (flat tiles, the RGBA tile at 3
+       sectors)
+     - covered
    * - R8
      - A register write or ``rst_axi_n`` while a slice has packed 9 of 16
        groups changes the coding of groups 9 to 15 only.
      - medium
      - Each slice latches its configuration with a tile's first beat.
-     - ``test=regs`` (writes and ``rst_axi_n`` under traffic, every tile
-       decoded under one configuration)
-     - open
+     - ``test=config`` (writes and ``rst_axi_n`` under traffic, every tile
+       decoded under one configuration), ``slice:config``
+     - covered
    * - R9
      - An M6 strap wider than 0.033 um needs 0.072 um spacing and can't sit
        between reserved tracks 0.192 um apart; the block grid blanks about
@@ -118,8 +123,8 @@ Findings
      - Strap pairs on a fixed pitch with every third track free between
        them, strap and M7 pitches fixed together, free tracks counted after
        the straps, supply pins at the top's M7 crossings.
-     - Floorplan check of free M6 tracks on the routed slice; top global
-       route; IR runs at both levels
+     - Floorplan check of free M6 tracks (placed slice: 632 free, pass);
+       top global route; IR runs at both levels
      - open
    * - R10
      - The size check allows 1.5 times ``cells``, and ``cells`` is twice the
@@ -129,14 +134,15 @@ Findings
        estimate by decision. ``PACK_LANES`` is set against the project's own
        count.
      - Cell counts of the first synthesis at both levels in the run table
-     - open
+     - covered
    * - R11
      - Coded-out FIFOs covering a credit round trip of at least 6 cycles add
        15 to 30% to the top's flops.
      - low
      - The top's flop estimate is raised to about 13,000.
-     - First synthesis of the top, flops counted by unit
-     - open
+     - First synthesis of the top, flops counted by unit (run table,
+       record 01)
+     - covered
    * - S1
      - Index X written repeatedly on port 0 goes to slice 0 every time;
        slice 0 fills while slice 1 has free slots, and ready (dropped only
@@ -145,8 +151,9 @@ Findings
      - high
      - At a tile boundary ``tin{k}_ready`` stays high only if both slices of
        the pair have a free slot, counting the tile now arriving.
-     - ``test=steer`` (repeated index on one port, memory model)
-     - open
+     - ``test=same_index`` (repeated index on one port, memory model, ready
+       check), unit test ``tb_tile_steer``
+     - covered
    * - S2
      - With ``meta_ready`` low, a tile's record waits behind others after
        its sectors have left; if in flight ended at coded-out, a second
@@ -157,9 +164,9 @@ Findings
      - An index stays in flight until its record is accepted at the
        metadata port, and each slice holds at most 16 unfinished tiles,
        with tile-in ready held low at the cap.
-     - ``test=steer`` (meta_ready held low, second write of X after the
-       first's sectors)
-     - open
+     - ``test=same_index`` (records held back, index deep in the tracker,
+       8-tile cap)
+     - covered
    * - S3
      - A stream of raw tiles writes the single-ported output SRAM for 16
        consecutive cycles, during which no sector can be read, and the merge
@@ -169,5 +176,6 @@ Findings
      - Raw words pass through the transpose's subblock queue (at least eight
        waiting words) and are written to the output SRAM only in alternate
        cycles, opposite the cycles in which sectors are read.
-     - ``test=raw_rate``, ``slice:rate``
-     - open
+     - ``test=workload`` (raw phase at 128 bytes a cycle),
+       ``slice:workload`` (32 cycles a tile)
+     - covered
