@@ -72,7 +72,9 @@ proc scan_enable_tree {buffer_master fanout band} {
     for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set name "scan_en_tree_${level}_[llength $drivers]"
-      set net [odb::dbNet_create $block $name]
+      # The net and its driver get different names: Verilog and SPEF readers merge a net and an instance of
+      # one name.
+      set net [odb::dbNet_create $block ${name}_net]
       set buffer [odb::dbInst_create $block $master $name]
       set sum_x 0
       set sum_y 0

@@ -1,0 +1,181 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source [file join [file dirname [info script]] common.tcl]
+source [file join $::flow_dir settings $::level.tcl]
+source [file join $::flow_dir report.tcl]
+
+# Liberty before the database, so that every Liberty cell is bound to its master (the tree builder's
+# cells were not, read the other way round: CTS-0118)
+read_libs slow fast
+read_db $::build_dir/4_place.odb
+apply_dont_use
+read_level_sdc func
+set_estimated_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# The tree builder gives macros a tree of their own, balanced apart from the registers, which clocks
+# the SRAMs far from their flops. Their clock pins come off the net here and go onto the register
+# tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "macro [$inst getName] has no connected $sram_clock_pin pin"
+  }
+  lappend macro_clocks $iterm
+  $iterm disconnect
+}
+
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -repair_clock_nets
+
+# Net that a clock buffer drives, if the chain above it reaches a port through buffers only
+proc ungated_clock_net {buffer} {
+  set inst $buffer
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+# Leaves of the register tree: nets from an ungated clock buffer straight to register clock pins
+set register_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![ungated_clock_net $inst]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $register_clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lassign [$output getAvgXY] found x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no leaf net of the register tree found"
+}
+
+# Register latency, which the SRAMs are to match, from the tree as built
+set ::clock_tree_built 1
+read_level_sdc func
+estimate_parasitics -placement
+set slow_corner [corner_name slow]
+set target [mean_clock_arrival clk $slow_corner]
+
+proc clock_arrival_at {iterm corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin. Its input goes to the net, on the way from
+# the nearest leaf up to the root, that brings the SRAM closest to the registers' mean latency.
+set sram_buffer [[ord::get_db] findMaster $cts_sram_buffer]
+set index 0
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # The legalizer takes the buffer out of the macro into the nearest row
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+
+  set choice ""
+  set candidate [[[$best getFirstOutput] getInst] findITerm A]
+  while {$candidate ne "NULL" && [set source [$candidate getNet]] ne "NULL"} {
+    [$buffer findITerm A] connect $source
+    estimate_parasitics -placement
+    set latency [clock_arrival_at $iterm $slow_corner]
+    if {$choice eq "" || abs($latency - $target) < abs([lindex $choice 1] - $target)} {
+      set choice [list $source $latency]
+    }
+    [$buffer findITerm A] disconnect
+    set driver [$source getFirstOutput]
+    set candidate [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+  }
+  [$buffer findITerm A] connect [lindex $choice 0]
+  utl::info FLW 551 "[[$iterm getInst] getName] clocked by [$buffer getName] from [[lindex $choice 0] getName]:\
+    [format %.1f [lindex $choice 1]] ps against the registers' [format %.1f $target] ps at $slow_corner."
+  incr index
+}
+# Some registers hang on upper nets of the tree, tens of um from the driver. A shorter wire limit
+# than the tree builder's keeps their clock-pin slew under the sign-off limit.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
+# Port budgets count from the mean register arrival once the tree exists, so the SDC is read again
+read_level_sdc func
+estimate_parasitics -placement
+write_stage_reports cts_before_repair {slow fast}
+
+# Setup repair in functional mode. Hold repair with scan_en free covers the shift paths too, since
+# hold does not depend on the period.
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_reports cts {slow fast}
+write_db $::build_dir/5_1_cts.odb

@@ -1,0 +1,97 @@
+# ECO on the final database: repair on extracted parasitics, then an incremental route into build/<level>/eco/
+source [file join [file dirname [info script]] common.tcl]
+source [file join $::flow_dir settings $::level.tcl]
+source [file join $::flow_dir report.tcl]
+
+read_libs slow fast
+read_db $::build_dir/6_final.odb
+apply_dont_use
+set ::clock_tree_built 1
+read_level_sdc func
+set_estimated_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set eco_dir $::build_dir/eco
+file mkdir $eco_dir
+set report_dir $::build_dir/reports/eco
+file mkdir $report_dir
+
+# Parasitics: sign-off's (a CORNER.spef a corner, under the corner's name or role), else our own extraction
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir eq ""} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $eco_dir/extracted.spef
+}
+foreach corner {slow fast} {
+  set name [corner_name $corner]
+  if {$spef_dir eq ""} {
+    read_spef -corner $name $eco_dir/extracted.spef
+    continue
+  }
+  set found [lindex [concat [glob -nocomplain $spef_dir/$name.spef] [glob -nocomplain $spef_dir/$corner.spef]] 0]
+  if {$found eq ""} {
+    error "no $name.spef or $corner.spef in $spef_dir"
+  }
+  read_spef -corner $name $found
+}
+write_stage_reports eco_before {slow fast}
+
+# Every net's pins and their places, to find the nets that the repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+# Repair, hold with scan_en free as in the earlier stages
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set after [net_pins]
+set changed 0
+dict for {name items} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+utl::info FLW 571 "ECO changed $changed nets."
+
+set violations 0
+if {$changed > 0} {
+  set drc_report $report_dir/drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  set violations [drc_count $drc_report]
+}
+set summary [open $report_dir/summary.rpt w]
+puts $summary "changed_nets $changed"
+puts $summary "drc_violations $violations"
+close $summary
+if {$violations > 0} {
+  error "the ECO's route left $violations violations"
+}
+
+write_db $eco_dir/5_2_route.odb
