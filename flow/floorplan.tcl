@@ -66,6 +66,107 @@ proc strip_of {name} {
   return ""
 }
 
+# Fence of every standard cell of the top: its own from the fence table, or for a cell without one (synthesis
+# names only registers after their module) the one fence of the fenced cells that drive it or that it drives.
+# A cell next to a slice's pins joins that slice's column first, so the coded-out select of a pair stays at
+# the pair. Only the fences in fence_grow take in further cells: grown from a column register, a fence took
+# the steering's slice choice away from the tin_ready logic at the west edge. A cell between two fences stays
+# free, so that global placement puts it between them, and so do cells reached only through nets of more
+# than fence_net_fanout pins (clocks, resets, enables).
+proc assign_fences {} {
+  set block [ord::get_db_block]
+  set fence {}
+  set column_of {}
+  set open {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      if {[regexp {u_slice([0-9]+)$} [$inst getName] -> index]} {
+        dict set column_of [$inst getName] column[expr {$index / 2}]
+      }
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set name [strip_of [$inst getName]]
+    if {$name ne ""} {
+      dict set fence [$inst getName] $name
+    } else {
+      lappend open $inst
+    }
+  }
+
+  # Drivers and loads of each open cell, once
+  set neighbours {}
+  foreach inst $open {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > $::fence_net_fanout} {
+        continue
+      }
+      set output [$iterm isOutputSignal]
+      foreach other $iterms {
+        if {[$other getInst] ne $inst && [$other isOutputSignal] != $output} {
+          lappend names [[$other getInst] getName]
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    set columns {}
+    foreach name $names {
+      if {[dict exists $column_of $name]} {
+        lappend columns [dict get $column_of $name]
+      }
+    }
+    set columns [lsort -unique $columns]
+    if {[llength $columns] == 1} {
+      dict set fence [$inst getName] [lindex $columns 0]
+    } else {
+      dict set neighbours [$inst getName] $names
+    }
+  }
+
+  # Grow the fences outwards one cell a round; a cell between two fences is settled as free
+  set free {}
+  set free_count 0
+  for {set round 0} {$round < $::fence_rounds} {incr round} {
+    set joined {}
+    dict for {name names} $neighbours {
+      set found {}
+      foreach other $names {
+        if {[dict exists $fence $other] && [dict get $fence $other] in $::fence_grow} {
+          lappend found [dict get $fence $other]
+        }
+      }
+      set found [lsort -unique $found]
+      if {[llength $found] == 1} {
+        dict set joined $name [lindex $found 0]
+      } elseif {[llength $found] > 1} {
+        lappend free $name
+      }
+    }
+    if {[dict size $joined] == 0 && [llength $free] == 0} {
+      break
+    }
+    set fence [dict merge $fence $joined]
+    foreach name [concat [dict keys $joined] $free] {
+      dict unset neighbours $name
+    }
+    incr free_count [llength $free]
+    set free {}
+  }
+  utl::info FLW 504 "Fences by connection: [expr {[llength $open] - [dict size $neighbours] - $free_count}] of\
+    [llength $open] cells without a fence of their own joined one in $round rounds, $free_count stay between\
+    fences and [dict size $neighbours] are reached by no fence."
+  return $fence
+}
+
 # Remainder on a grid, in [0, step), with a tolerance for the um values
 proc modulo {value step} {
   set remainder [expr {$value - floor($value / $step + 1e-6) * $step}]
@@ -209,9 +310,24 @@ if {$::level eq "rtc_slice"} {
   set slice_height [um [$slice_master getHeight]]
 
   # Strip sizes from the area of the logic fenced into each, at the strip utilization
+  set fence_of [assign_fences]
+  set strip_of_band {}
+  dict for {strip bands} $strip_bands {
+    foreach {band ports} $bands {
+      dict set strip_of_band $band $strip
+    }
+  }
   set strip_area {west 0.0 east 0.0 north 0.0}
+  set band_area {}
   foreach inst [$block getInsts] {
-    set strip [strip_of [$inst getName]]
+    set name [$inst getName]
+    set strip [expr {[dict exists $fence_of $name] ? [dict get $fence_of $name] : ""}]
+    if {[dict exists $strip_of_band $strip]} {
+      set master [$inst getMaster]
+      dict set band_area $strip [expr {([dict exists $band_area $strip] ? [dict get $band_area $strip] : 0.0) \
+        + [um [$master getWidth]] * [um [$master getHeight]]}]
+      set strip [dict get $strip_of_band $strip]
+    }
     if {$strip ni {west east north}} {
       continue
     }
@@ -270,15 +386,31 @@ if {$::level eq "rtc_slice"} {
     west [list $core_llx $core_lly [expr {$array_x - $macro_halo}] $core_ury] \
     east [list [expr {$array_x + $array_width + $macro_halo}] $core_lly $core_urx $core_ury] \
     north [list [expr {$array_x - $macro_halo}] [expr {$north_y + $slice_height + $macro_halo}] [expr {$array_x + $array_width + $macro_halo}] $core_ury]]
+  # Each strip is cut into bands, south to north, one for each unit that it holds, in proportion to the
+  # unit's cells
+  dict for {strip bands} $strip_bands {
+    lassign [dict get $fences $strip] x1 y1 x2 y2
+    set total 0.0
+    foreach {band ports} $bands {
+      set total [expr {$total + [dict get $band_area $band]}]
+    }
+    set y $y1
+    foreach {band ports} $bands {
+      set top [expr {$y + ($y2 - $y1) * [dict get $band_area $band] / $total}]
+      dict set fences $band [list $x1 $y $x2 $top]
+      set y $top
+    }
+    dict unset fences $strip
+  }
   for {set k 0} {$k < 4} {incr k} {
     set x [expr {$array_x + $k * $column_pitch}]
     dict set fences column$k [list $x [expr {$array_y + $slice_height + $macro_halo}] [expr {$x + $slice_width}] [expr {$north_y - $macro_halo}]]
   }
   set groups {}
   foreach inst [$block getInsts] {
-    set fence [strip_of [$inst getName]]
-    if {$fence ne ""} {
-      dict lappend groups $fence $inst
+    set name [$inst getName]
+    if {[dict exists $fence_of $name] && ![[$inst getMaster] isBlock]} {
+      dict lappend groups [dict get $fence_of $name] $inst
     }
   }
   dict for {fence members} $groups {
@@ -303,8 +435,14 @@ if {$::level eq "rtc_slice"} {
       lappend south $name
     }
   }
-  set_io_pin_constraint -pin_names $west -region left:*
-  set_io_pin_constraint -pin_names $east -region right:*
+  # Each unit's ports face its band
+  set edge_of {west left east right}
+  dict for {strip bands} $strip_bands {
+    foreach {band patterns} $bands {
+      lassign [dict get $fences $band] x1 y1 x2 y2
+      set_io_pin_constraint -pin_names [port_names $patterns] -region [dict get $edge_of $strip]:$y1-$y2
+    }
+  }
   set_io_pin_constraint -pin_names $north -region top:*
   set_io_pin_constraint -pin_names $south -region bottom:*
   place_pins \

@@ -14,7 +14,13 @@ set block [ord::get_db_block]
 set report_dir $::build_dir/reports/place
 file mkdir $report_dir
 
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+set gpl_args [list -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding]
+# Buffers that timing-driven placement adds half way are kept by default. At the top they were placed against
+# nets still hundreds of um long and swamped the channels, so there they only weight the nets.
+if {[info exists place_keep_resize_overflow]} {
+  lappend gpl_args -keep_resize_below_overflow $place_keep_resize_overflow
+}
+global_placement {*}$gpl_args
 
 # Scan chains by location. Each clock gets its own chains, so clk and clk_axi never meet in one.
 set chains {}
@@ -57,20 +63,87 @@ foreach blockage [$block getBlockages] {
 buffer_ports
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set repair_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+if {[info exists repair_max_wire_length]} {
+  lappend repair_args -max_wire_length $repair_max_wire_length
+}
+repair_design {*}$repair_args
 set_case_analysis 0 [get_ports scan_en]
 if {$repair_timing_at_place} {
   repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 }
-# The fences hold their members through global placement only. Repair buffers join no group, and with
-# the column fences full the legalizer searched for over an hour on the top, so it legalizes against
-# guides; the floorplan check reports any member that ends up outside its fence.
+# The fences hold their members through global placement only. The legalizer keeps every fence as a hard
+# region, even a suggested one, and repair buffers join no group. At the top it had not finished after six
+# minutes with the fences and took half a minute without them. It legalizes without them, and the fences
+# are restored afterwards for the floorplan check, which reports any member that ends up outside its fence.
+set fences {}
 foreach region [$block getRegions] {
-  $region setRegionType SUGGESTED
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  foreach group [$region getGroups] {
+    dict set fences [$region getName] [list [$region getRegionType] $boxes [$group getName] [$group getInsts]]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Repair puts repeaters along each net's route, at the top mostly over the slices, and the legalizer gives
+# up on a cell further than its displacement limit (27 um) from a free site, after a long search. Such cells
+# go first to the nearest edge of the block's halo, so that only short moves are left.
+if {[info exists place_clear_blocks] && $place_clear_blocks} {
+  set margin [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach keepout $keepouts {
+      lassign $keepout x1 y1 x2 y2
+      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+        continue
+      }
+      set exits {}
+      if {$x1 > [$core xMin]} { lappend exits [list [expr {$x - $x1}] $x1 $y] }
+      if {$x2 < [$core xMax]} { lappend exits [list [expr {$x2 - $x}] $x2 $y] }
+      if {$y1 > [$core yMin]} { lappend exits [list [expr {$y - $y1}] $x $y1] }
+      if {$y2 < [$core yMax]} { lappend exits [list [expr {$y2 - $y}] $x $y2] }
+      lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
+      $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 532 "Moved $moved cells from over the blocks to the edges of their halos."
 }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+dict for {name fence} $fences {
+  lassign $fence type boxes group_name members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $group_name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
 
 # Reports
 estimate_parasitics -placement
@@ -130,7 +203,9 @@ set image_script $report_dir/image.tcl
 set script [open $image_script w]
 puts $script "read_db $::build_dir/4_place.odb"
 puts $script "gui::set_display_controls {Nets/*} visible false"
-puts $script "save_image -area {0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]} -width 1600 $report_dir/place.png"
+puts $script "gui::set_display_controls {Instances/StdCells/*} visible true"
+# Standard cells are drawn only when a row is at least a pixel tall
+puts $script "save_image -area {0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]} -resolution 0.2 $report_dir/place.png"
 puts $script "exit"
 close $script
 if {[catch {exec env QT_QPA_PLATFORM=offscreen openroad -no_init -gui $image_script >& $report_dir/image.log} message]} {

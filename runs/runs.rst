@@ -81,3 +81,15 @@ placed instances where the stage is placement.
      - 189,574
      - 70,733 + 46,482 buffers
      - `03 <records/03-top-placement-first.rst>`_
+   * - 6
+     - e93dbe9 (scan naming fix excepted)
+     - rtc_slice
+     - GDS, sign-off FAIL
+     - +44.6
+     - 0
+     - -5.4 (FF)
+     - 0
+     - 0
+     - 18,463
+     - 44,051
+     - `04 <records/04-slice-to-gds.rst>`_

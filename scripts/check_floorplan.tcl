@@ -409,7 +409,8 @@ check scan.clocks [expr {[llength $mixed] == 0}] "chains with other than one clo
 check scan.connected [expr {[llength $broken] == 0}] "[llength $broken] breaks [lrange $broken 0 4]"
 check scan.complete [expr {$listed == $scan_flops}] "$listed of $scan_flops scan flops on a chain"
 
-# Scan enable: every SE pin reaches the scan_en port through buffers only
+# Scan enable: every SE pin reaches the scan_en port through buffers only. Across the top, repair puts up to
+# about 20 repeaters on a branch of the tree.
 set open_enables 0
 set port_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
@@ -417,7 +418,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm SE] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne $port_net} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $port_net} {incr depth} {
     set next NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {

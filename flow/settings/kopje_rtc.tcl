@@ -25,17 +25,35 @@ set edge_channel 4.32
 set strip_min_width 10.0
 set strip_utilization 0.5
 
-# Fences by hierarchy, first match wins (? stands for the hierarchy separator). The tile-in port
-# registers stay at the west edge and each pair's column registers and merge sit between its slices.
+# Fences by hierarchy, first match wins (? stands for the hierarchy separator). Each pair's column register
+# sits between its slices. The rest of the steering stays at the west edge with the tile-in port registers,
+# because tin_ready is decided in one cycle from the edge register, the trackers and the free-slot counts.
+# Each reset copy sits with its loads.
 set fence_patterns {
-  u_steer??edge_* west u_steer??u_edge_gate* west
-  u_steer0?column_* column0 u_steer0?slice_* column0 u_steer0?u_column_gate* column0 u_merge0?* column0
-  u_steer1?column_* column1 u_steer1?slice_* column1 u_steer1?u_column_gate* column1 u_merge1?* column1
-  u_steer2?column_* column2 u_steer2?slice_* column2 u_steer2?u_column_gate* column2 u_merge2?* column2
-  u_steer3?column_* column3 u_steer3?slice_* column3 u_steer3?u_column_gate* column3 u_merge3?* column3
-  u_cout_fifo* east u_meta_merge* east
+  u_steer0?column_* column0 u_steer0?slice_* column0 u_steer0?u_column_gate* column0
+  u_steer1?column_* column1 u_steer1?slice_* column1 u_steer1?u_column_gate* column1
+  u_steer2?column_* column2 u_steer2?slice_* column2 u_steer2?u_column_gate* column2
+  u_steer3?column_* column3 u_steer3?slice_* column3 u_steer3?u_column_gate* column3
+  u_steer0* west0 u_steer1* west1 u_steer2* west2 u_steer3* west3
+  u_reset_pipe?g_steer*0* west0 u_reset_pipe?g_steer*1* west1 u_reset_pipe?g_steer*2* west2
+  u_reset_pipe?g_steer*3* west3 u_reset_pipe?g_slice*0* column0 u_reset_pipe?g_slice*1* column0
+  u_reset_pipe?g_slice*2* column1 u_reset_pipe?g_slice*3* column1 u_reset_pipe?g_slice*4* column2
+  u_reset_pipe?g_slice*5* column2 u_reset_pipe?g_slice*6* column3 u_reset_pipe?g_slice*7* column3
+  u_reset_pipe?east* meta
+  u_cout_fifo0* east0 u_cout_fifo1* east1 u_cout_fifo2* east2 u_cout_fifo3* east3 u_meta_merge* meta
   u_regs* north u_counters* north
 }
+# Bands of the west and east strips, south to north, each with its unit's ports. With the units sharing a
+# strip, each spread over its whole height after its interleaved ports. Every bus reaches the strips near
+# the row channel, so the middle bands go to the steering of the far columns and to the metadata merge,
+# whose record queue has the least slack of the east strip.
+set strip_bands {
+  west {west1 {tin1*} west3 {tin3*} west2 {tin2*} west0 {tin0*}}
+  east {east3 {cout3*} east1 {cout1*} meta {meta_*} east0 {cout0*} east2 {cout2*}}
+}
+set fence_net_fanout 32
+set fence_rounds 12
+set fence_grow {west0 west1 west2 west3 east0 east1 east2 east3 meta north}
 
 # Power grid
 # M7 takes its pitch and width from the slice's settings, which its supply pins were built for.
@@ -49,8 +67,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.6
 set place_padding 1
+set place_keep_resize_overflow 0
 set slew_margin 20
 set cap_margin 20
+# Repeaters on the long buses at most this far apart (um), about the pitch of the slice columns. Repair
+# itself finds 151 um the length beyond which repeaters pay.
+set repair_max_wire_length 150
+set place_clear_blocks 1
 set repair_timing_at_place 0
 set setup_margin 0
 set scan_band_height 4.32
