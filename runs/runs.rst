@@ -93,3 +93,15 @@ placed instances where the stage is placement.
      - 18,463
      - 44,051
      - `04 <records/04-slice-to-gds.rst>`_
+   * - 7
+     - 6df5c58
+     - kopje_rtc
+     - placement
+     - -667.7
+     - -24,983
+     - +25.5 (SS)
+     - 760,438 (2-iteration global route)
+     - --
+     - 189,574
+     - 55,590
+     - `05 <records/05-top-placement.rst>`_
