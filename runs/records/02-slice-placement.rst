@@ -20,7 +20,10 @@ fanout of 110 into the word queue (802 ps arrival). Hold at SS with ideal clocks
 is +29.3 ps. Timing is with ideal clocks and the typical-only SRAM view derated
 by 10%, so it is an estimate. The floorplan check passes its 17 items,
 including 632 free M6 tracks for the top and eight balanced chains of 1,277 or
-1,278 flops.
+1,278 flops. On a broken copy of the placed slice (the input SRAM turned R0, one
+pin moved to the south edge, the chain file cut short) it failed six items:
+keep-out, pin sides, input-buffer orientation, chain count, chain connectivity
+and chain completeness.
 
 The new flow checks on this database found 4,796 supply pins off their nets:
 the scan-enable tree and the repair buffers added after the power grid had
