@@ -12,9 +12,9 @@ of the top-level testbench (``test=NAME``), of the slice testbench
 sign-off command's bench check of its level.
 
 State is one of: *covered* (the named test or run exists and passes),
-*failing* (it exists and fails; listed in ``tb/pending`` or
-``signoff/pending``), *open* (the test or run does not exist yet; listed with
-its reason).
+*failing* (it exists and fails; listed in ``signoff/pending``), *open* (the
+test or run has not been done yet; listed in ``signoff/pending`` with its
+reason).
 
 Findings
 --------

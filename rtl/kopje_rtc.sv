@@ -138,14 +138,18 @@ module kopje_rtc (
   // Reset copies
   logic [7:0] slice_rst_n;
   logic [3:0] steer_rst_n;
+  logic [3:0] fifo_rst_n;
   logic       east_rst_n;
+  logic       north_rst_n;
 
   rtc_reset_pipe u_reset_pipe (
     .clk         (clk),
     .rst_n       (rst_n),
     .slice_rst_n (slice_rst_n),
     .steer_rst_n (steer_rst_n),
-    .east_rst_n  (east_rst_n)
+    .fifo_rst_n  (fifo_rst_n),
+    .east_rst_n  (east_rst_n),
+    .north_rst_n (north_rst_n)
   );
 
   // Slice-side buses, indexed by slice
@@ -212,7 +216,7 @@ module kopje_rtc (
 
   rtc_counters u_counters (
     .clk              (clk),
-    .local_rst_n      (east_rst_n),
+    .local_rst_n      (north_rst_n),
     .ctrl_code_en     (ctrl_code_en),
     .ctrl_max_sectors (ctrl_max_sectors),
     .clear            (clear),
@@ -296,7 +300,7 @@ module kopje_rtc (
   rtc_cout_fifo u_cout_fifo0 (
     .clk             (clk),
     .rst_n           (rst_n),
-    .local_rst_n     (east_rst_n),
+    .local_rst_n     (fifo_rst_n[0]),
     .scan_en         (scan_en),
     .sector_valid    (sector_valid[0]),
     .sector_data     (sector_data[0]),
@@ -356,7 +360,7 @@ module kopje_rtc (
   rtc_cout_fifo u_cout_fifo1 (
     .clk             (clk),
     .rst_n           (rst_n),
-    .local_rst_n     (east_rst_n),
+    .local_rst_n     (fifo_rst_n[1]),
     .scan_en         (scan_en),
     .sector_valid    (sector_valid[1]),
     .sector_data     (sector_data[1]),
@@ -416,7 +420,7 @@ module kopje_rtc (
   rtc_cout_fifo u_cout_fifo2 (
     .clk             (clk),
     .rst_n           (rst_n),
-    .local_rst_n     (east_rst_n),
+    .local_rst_n     (fifo_rst_n[2]),
     .scan_en         (scan_en),
     .sector_valid    (sector_valid[2]),
     .sector_data     (sector_data[2]),
@@ -476,7 +480,7 @@ module kopje_rtc (
   rtc_cout_fifo u_cout_fifo3 (
     .clk             (clk),
     .rst_n           (rst_n),
-    .local_rst_n     (east_rst_n),
+    .local_rst_n     (fifo_rst_n[3]),
     .scan_en         (scan_en),
     .sector_valid    (sector_valid[3]),
     .sector_data     (sector_data[3]),

@@ -32,14 +32,17 @@ module rtc_meta_merge (
   logic [SLICES-1:0][1:0]             count_q;
   // A release count never exceeds the 8 unfinished tiles that the steering allows a slice
   logic [SLICES-1:0][3:0]             release_q;
-  logic [SLICES-1:0]                  eligible;
+  logic [SLICES-1:0]                  pop_q;
+  logic [SLICES-1:0]                  eligible_q;
   logic [SLICES-1:0][31:0]            head;
   logic [SLICES-1:0]                  pop;
 
+  // The counts and the read pointer take a pop one cycle late, so that the pick loop stays within the
+  // eligibility register and the priority mask. The count therefore runs one above the queue while a pop is
+  // pending, and the head is read through the pending pop.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s] = (count_q[s] != 2'd0) & (release_q[s] != 4'd0);
-      head[s]     = queue_q[s][read_q[s]];
+      head[s] = queue_q[s][read_q[s] ^ pop_q[s]];
     end
   end
 
@@ -66,19 +69,34 @@ module rtc_meta_merge (
     end
   end
 
+  logic [SLICES-1:0][1:0] count_next;
+  logic [SLICES-1:0][3:0] release_next;
+  logic [SLICES-1:0]      eligible_next;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      count_next[s]    = count_q[s] + {1'b0, record_valid[s]} - {1'b0, pop_q[s]};
+      release_next[s]  = release_q[s] + {3'd0, last_accepted[s]} - {3'd0, pop_q[s]};
+      eligible_next[s] = pop[s] ? ((count_next[s] > 2'd1) & (release_next[s] > 4'd1))
+                                : ((count_next[s] != 2'd0) & (release_next[s] != 4'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      write_q   <= '0;
-      read_q    <= '0;
-      count_q   <= '0;
-      release_q <= '0;
+      write_q    <= '0;
+      read_q     <= '0;
+      count_q    <= '0;
+      release_q  <= '0;
+      pop_q      <= '0;
+      eligible_q <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        write_q[s]   <= write_q[s] ^ record_valid[s];
-        read_q[s]    <= read_q[s] ^ pop[s];
-        count_q[s]   <= count_q[s] + {1'b0, record_valid[s]} - {1'b0, pop[s]};
-        release_q[s] <= release_q[s] + {3'd0, last_accepted[s]} - {3'd0, pop[s]};
-      end
+      write_q    <= write_q ^ record_valid;
+      read_q     <= read_q ^ pop_q;
+      count_q    <= count_next;
+      release_q  <= release_next;
+      pop_q      <= pop;
+      eligible_q <= eligible_next;
     end
   end
 
@@ -94,14 +112,14 @@ module rtc_meta_merge (
   logic              first_found;
   logic              second_found;
 
-  assign upper      = eligible & priority_q;
-  assign first      = (upper != '0) ? (upper & (~upper + 1'b1)) : (eligible & (~eligible + 1'b1));
-  assign rest       = eligible & ~first;
+  assign upper      = eligible_q & priority_q;
+  assign first      = (upper != '0) ? (upper & (~upper + 1'b1)) : (eligible_q & (~eligible_q + 1'b1));
+  assign rest       = eligible_q & ~first;
   assign rest_upper = rest & priority_q;
   assign second     = (rest_upper != '0) ? (rest_upper & (~rest_upper + 1'b1)) : (rest & (~rest + 1'b1));
   assign served     = (second != '0) ? second : first;
 
-  assign first_found  = eligible != '0;
+  assign first_found  = eligible_q != '0;
   assign second_found = rest != '0;
 
   // Port register
@@ -164,22 +182,19 @@ module rtc_meta_merge (
 
   // Credits and acceptance
   logic              accepted;
-  logic [SLICES-1:0] record_credit_q;
   logic [SLICES-1:0] record_accepted_q;
 
   assign accepted = out_valid_q & meta_ready;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      record_credit_q   <= '0;
       record_accepted_q <= '0;
     end else begin
-      record_credit_q   <= pop;
       record_accepted_q <= {SLICES{accepted}} & out_slices_q;
     end
   end
 
-  assign record_credit   = record_credit_q;
+  assign record_credit   = pop_q;
   assign record_accepted = record_accepted_q;
 
 endmodule

@@ -4,7 +4,9 @@ module rtc_reset_pipe (
   input  logic       rst_n,
   output logic [7:0] slice_rst_n,
   output logic [3:0] steer_rst_n,
-  output logic       east_rst_n
+  output logic [3:0] fifo_rst_n,
+  output logic       east_rst_n,
+  output logic       north_rst_n
 );
 
   logic root_q;
@@ -34,6 +36,24 @@ module rtc_reset_pipe (
 
     assign steer_rst_n[k] = copy_q;
   end
+
+  for (genvar k = 0; k < 4; k++) begin : g_fifo
+    logic copy_q;
+
+    always_ff @(posedge clk) begin
+      copy_q <= root_q;
+    end
+
+    assign fifo_rst_n[k] = copy_q;
+  end
+
+  logic north_q;
+
+  always_ff @(posedge clk) begin
+    north_q <= root_q;
+  end
+
+  assign north_rst_n = north_q;
 
   logic east_q;
 

@@ -1,10 +1,10 @@
 // Tile-in steering for one port and its pair of slices.
 // The edge register frames each beat (16 beats, the last with tin_last) and marks short and long tiles for
 // dropping. In the next cycle a tile's first beat picks its slice: the slice that still holds its index in
-// flight, else the one with more free input slots, else the one that did not take the previous tile. The
-// column register then feeds both slices, with one valid per slice. Each slice has a tracker of its unfinished
-// tile indices, oldest first, pushed at a tile's first beat and popped when its record is accepted on the
-// metadata port.
+// flight, else the one with more free input slots, else the one that did not take the previous tile. A choice
+// register at the port holds the beat with one valid per slice, and the column register beside the pair then
+// feeds both slices. Each slice has a tracker of its unfinished tile indices, oldest first, pushed at a tile's
+// first beat and popped when its record is accepted on the metadata port.
 module rtc_tile_steer (
   input  logic         clk,
   input  logic         rst_n,
@@ -47,7 +47,6 @@ module rtc_tile_steer (
   logic       forward_drop;
   logic [3:0] beat_next;
   logic       discard_next;
-  logic       in_tile_next;
 
   assign accept       = tin_valid & tin_ready;
   assign in_tile      = (beat_q != 4'd0) | discard_q;
@@ -69,7 +68,6 @@ module rtc_tile_steer (
         beat_next = beat_q + 4'd1;
       end
     end
-    in_tile_next = (beat_next != 4'd0) | discard_next;
   end
 
   always_ff @(posedge clk) begin
@@ -281,25 +279,98 @@ module rtc_tile_steer (
   end
 
   // Ready, decided at tile boundaries. A one-beat tile accepted now has no slice yet, so it is charged to both.
-  logic pending;
-  logic slots_ok;
-  logic tin_ready_q;
+  // The pick and the port's valid and last arrive late, so the slot check is made for each pick and for a
+  // pending one-beat tile or none, and the late signals select the result.
+  logic            ready_idle;
+  logic            ready_last;
+  logic            tin_ready_q;
+  logic [1:0][2:0] free_kept;
+  logic [1:0][3:0] track_count_kept;
+  logic [1:0][1:0] kept_ok;
+  logic [1:0][1:0] taken_ok;
+  logic [1:0][1:0] slots_ok_by_case;
 
-  assign pending  = accept & tin_last & ~in_tile;
-  assign slots_ok = (free_next[0] > {2'd0, pending}) & (free_next[1] > {2'd0, pending})
-                  & (track_count_next[0] < 4'(TRACK_DEPTH)) & (track_count_next[1] < 4'(TRACK_DEPTH));
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      free_kept[s]        = free_q[s] + {2'd0, column_credit_q[s]};
+      track_count_kept[s] = track_count_q[s] - {3'd0, pop_q[s]} - {3'd0, unpush[s]};
+      for (int c = 0; c < 2; c++) begin
+        kept_ok[s][c]  = (free_kept[s] > 3'(c)) & (track_count_kept[s] < 4'(TRACK_DEPTH));
+        taken_ok[s][c] = ((free_kept[s] - 3'd1) > 3'(c))
+                       & (edge_last_q ? (track_count_kept[s] < 4'(TRACK_DEPTH))
+                                      : (track_count_kept[s] < 4'(TRACK_DEPTH - 1)));
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        slots_ok_by_case[p][c] = 1'b1;
+        for (int s = 0; s < 2; s++) begin
+          if (new_tile && p == s) begin
+            slots_ok_by_case[p][c] &= taken_ok[s][c];
+          end else begin
+            slots_ok_by_case[p][c] &= kept_ok[s][c];
+          end
+        end
+      end
+    end
+  end
+
+  assign ready_idle = in_tile ? tin_ready_q : slots_ok_by_case[pick][0];
+  assign ready_last = (discard_q & (beat_q != 4'd0)) ? tin_ready_q : slots_ok_by_case[pick][~in_tile];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !local_rst_n) begin
       tin_ready_q <= 1'b0;
-    end else if (!in_tile_next) begin
-      tin_ready_q <= slots_ok;
+    end else if (!accept) begin
+      tin_ready_q <= ready_idle;
+    end else if (tin_last) begin
+      tin_ready_q <= ready_last;
     end
   end
 
   assign tin_ready = tin_ready_q;
 
+  // Choice register. The pick is made here at the port, and the column beside the pair is a full cycle away.
+  logic [1:0]   choice_valid_q;
+  logic [255:0] choice_data_q;
+  logic [27:0]  choice_addr_q;
+  logic         choice_last_q;
+  logic         choice_drop_q;
+  logic         choice_code_en_q;
+  logic [3:0]   choice_max_sectors_q;
+  logic         choice_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      choice_valid_q <= 2'b00;
+    end else begin
+      choice_valid_q[0] <= edge_valid_q & ~dest;
+      choice_valid_q[1] <= edge_valid_q & dest;
+    end
+  end
+
+  rtc_clock_gate u_choice_gate (
+    .clk     (clk),
+    .enable  (edge_valid_q),
+    .scan_en (scan_en),
+    .gclk    (choice_gclk)
+  );
+
+  always_ff @(posedge choice_gclk) begin
+    choice_data_q <= edge_data_q;
+    choice_addr_q <= edge_addr_q;
+    choice_last_q <= edge_last_q;
+    choice_drop_q <= edge_drop_q;
+  end
+
+  // The configuration takes the same extra cycle as the beats, so a tile still sees the value of its first beat
+  always_ff @(posedge clk) begin
+    choice_code_en_q     <= cfg_code_en;
+    choice_max_sectors_q <= cfg_max_sectors;
+  end
+
   // Column register
+  logic         column_load;
   logic [1:0]   column_valid_q;
   logic [255:0] column_data_n_q;
   logic [27:0]  column_addr_n_q;
@@ -313,14 +384,15 @@ module rtc_tile_steer (
     if (!local_rst_n) begin
       column_valid_q <= 2'b00;
     end else begin
-      column_valid_q[0] <= edge_valid_q & ~dest;
-      column_valid_q[1] <= edge_valid_q & dest;
+      column_valid_q <= choice_valid_q;
     end
   end
 
+  assign column_load = choice_valid_q != 2'b00;
+
   rtc_clock_gate u_column_gate (
     .clk     (clk),
-    .enable  (edge_valid_q),
+    .enable  (column_load),
     .scan_en (scan_en),
     .gclk    (column_gclk)
   );
@@ -328,15 +400,15 @@ module rtc_tile_steer (
   // Data and index are held inverted. The kit's flops have only a QN output, so this saves an inverter per bit
   // on each side of the register.
   always_ff @(posedge column_gclk) begin
-    column_data_n_q <= ~edge_data_q;
-    column_addr_n_q <= ~edge_addr_q;
-    column_last_q   <= edge_last_q;
-    column_drop_q   <= edge_drop_q;
+    column_data_n_q <= ~choice_data_q;
+    column_addr_n_q <= ~choice_addr_q;
+    column_last_q   <= choice_last_q;
+    column_drop_q   <= choice_drop_q;
   end
 
   always_ff @(posedge clk) begin
-    column_code_en_q     <= cfg_code_en;
-    column_max_sectors_q <= cfg_max_sectors;
+    column_code_en_q     <= choice_code_en_q;
+    column_max_sectors_q <= choice_max_sectors_q;
   end
 
   assign slice_valid       = column_valid_q;

@@ -39,7 +39,8 @@ set fence_patterns {
   u_reset_pipe?g_steer*3* west3 u_reset_pipe?g_slice*0* column0 u_reset_pipe?g_slice*1* column0
   u_reset_pipe?g_slice*2* column1 u_reset_pipe?g_slice*3* column1 u_reset_pipe?g_slice*4* column2
   u_reset_pipe?g_slice*5* column2 u_reset_pipe?g_slice*6* column3 u_reset_pipe?g_slice*7* column3
-  u_reset_pipe?east* meta
+  u_reset_pipe?east* meta u_reset_pipe?g_fifo*0* east0 u_reset_pipe?g_fifo*1* east1 u_reset_pipe?g_fifo*2* east2
+  u_reset_pipe?g_fifo*3* east3 u_reset_pipe?north* north
   u_cout_fifo0* east0 u_cout_fifo1* east1 u_cout_fifo2* east2 u_cout_fifo3* east3 u_meta_merge* meta
   u_regs* north u_counters* north
 }
