@@ -60,7 +60,8 @@ at 8, gave the figures below (run table, runs 1 and 2). The slice is a third
 larger than planned, mostly in flops: the three-subblock queue and its output
 register alone hold 3,072 bits, and the packer keeps several 256-bit stages. We
 take the synthesized sizes as the plan from here: about 36,000 cells and
-10,200 flops a slice, and about 27,000 cells and 12,500 flops at the top. Both
+10,200 flops a slice, and about 31,000 cells and 13,800 flops at the top (after
+the timing fixes of the first top placement). Both
 stay well inside the locked size bar (1.5 times ``cells``).
 
 ==========  ======  =========  ============  ======  ==================
@@ -68,7 +69,7 @@ level       cells   of which   flops         clock   size bar
                     buffers                  gates   (cells x 1.5)
 ==========  ======  =========  ============  ======  ==================
 rtc_slice   35,810  2,517      10,220        60      81,000
-kopje_rtc   26,892  about 0    12,524        113     48,000
+kopje_rtc   30,551  1,669      13,756        117     48,000
 ==========  ======  =========  ============  ======  ==================
 
 Per unit, the slice's coding pipeline takes 18,610 cells (the packer 14,133),
@@ -202,6 +203,11 @@ go to the other slice, whose record could then overtake the first one's and
 leave a stale sector code in memory (review case S2). Tracking every record that
 can wait in the slices would cost about 57,000 flops, so each slice is limited
 to 16 unfinished tiles, and the steering keeps a 16-entry index FIFO per slice.
+
+The choice is made in the west strip and held in a choice register before the
+beat crosses to the pair's column, because the choice follows the tracker
+compare and the column can be 470 um away. A beat therefore passes three
+registers in the top (edge, choice, column) and one in the slice.
 
 ``tin{k}_ready`` stays high at a tile boundary only if both slices of the pair
 have a free slot, counting the tile now arriving, and neither is at its limit of

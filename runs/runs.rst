@@ -105,3 +105,15 @@ placed instances where the stage is placement.
      - 189,574
      - 55,590
      - `05 <records/05-top-placement.rst>`_
+   * - 8
+     - 5260b66
+     - kopje_rtc
+     - placement
+     - -342.7
+     - -8,327
+     - --
+     - --
+     - --
+     - 189,574
+     - 57,739
+     - `05 <records/05-top-placement.rst>`_

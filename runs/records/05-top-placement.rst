@@ -53,3 +53,26 @@ iterations ran in 129 s, but its overflow (760,438) sits mostly over the slices,
 where the router gave the reserved M6 tracks no capacity; counted by net extent,
 1,572 to 1,662 nets cross each vertical cut, more than the specification's
 estimate of 1,188 to 1,312. Finding R4 is therefore not confirmed.
+
+Second run, RTL fixes (commit 5260b66)
+--------------------------------------
+
+The worst groups were then fixed in the RTL: an eligible register in the
+metadata merge takes the pop last, a choice register in the west strip holds the
+slice choice before it crosses to the column (a beat reaches its slice one
+cycle later; nothing moves at the ports), the ``tin{k}_ready`` loop only selects
+between precomputed slot checks, and the coded-out buffers and counters get
+their own reset copies. The top unit tests and all 12 top bench runs pass on
+it. The top grew to 30,551 cells (28,878 without buffers and ties) and 13,756
+flops. ``make top-place`` then gave::
+
+    wns_clk -342.7
+    tns_clk -8327.0
+    wns_clk_axi 672.5
+
+The worst paths now run from the metadata merge's record-credit registers into
+its new eligible register (-343 ps), from the ``scan_in`` ports on the south
+edge to the first flops of their chains in the coded-out buffers (-316 ps), and
+from the ``rst_n`` port to the port valid registers (-247 ps), which the
+interface clears at the first edge that samples the pin low. The floorplan
+check again fails only on fence members (66 of 30,260 just outside).

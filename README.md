@@ -13,7 +13,7 @@ placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 **State: not signed off.** Both levels are synthesized at full size and
 placed on their floorplans. The slice has been routed to GDS and through one
 sign-off run (FAIL: hold at FF by 5.4 ps, ten slew pins, and a naming fault in
-the scan step since fixed); the top is placed only, 668 ps short of the clock.
+the scan step since fixed); the top is placed only, 343 ps short of the clock.
 Every open item is listed in `signoff/pending`, with its figure and cause.
 
 ![Placed top](doc/images/kopje_rtc_place.png)
@@ -22,13 +22,13 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +44.6 ps routed and extracted; top -667.7 ps placed | runs 6, 7 |
+| core clock, setup at SS | 1.0 GHz | slice +44.6 ps routed and extracted; top -342.7 ps placed | runs 6, 8 |
 | hold at FF | met | slice -5.4 ps on 5 endpoints (ECO not yet run) | run 6 |
-| AXI4-Lite clock | 500 MHz | top +672 ps placed | run 7 |
+| AXI4-Lite clock | 500 MHz | top +672.5 ps placed | run 8 |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload` at 6627ec9 |
 | pack lanes | 6 to 8 | 8 | top bench |
 | slice cells | plan 27,000; bar 81,000 | 35,810 synthesized | run 3 |
-| top cells | plan 16,000; bar 48,000 | 28,367 synthesized | after 819b525 |
+| top cells | plan 16,000; bar 48,000 | 30,551 synthesized (28,878 without buffers and ties) | run 8 |
 | slice utilization at start | 54% | 54.4% (138.5 x 133.3 um) | run 4 |
 | top outline | about twice as wide as tall, channels at most 12 um | 642.4 x 295.1 um, channels 12.0 um | run 7 |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used; 632 reserved M6 tracks free | runs 4, 6 |
