@@ -55,8 +55,9 @@ Sizes
 ~~~~~
 
 The plan estimated 27,000 cells and 6,000 flops for a slice and 16,000 cells and
-13,000 flops for the top. The first synthesis at full size, with ``PACK_LANES``
-at 8, gave the figures below (run table, runs 1 and 2). The slice is a third
+13,000 flops for the top. Synthesis at full size, with ``PACK_LANES`` at 8,
+gave the figures below (run table, runs 3 and 8; the unit figures that follow
+are from runs 2 and 3). The slice is a third
 larger than planned, mostly in flops: the three-subblock queue and its output
 register alone hold 3,072 bits, and the packer keeps several 256-bit stages. We
 take the synthesized sizes as the plan from here: about 36,000 cells and
