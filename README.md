@@ -25,7 +25,7 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 | core clock, setup at SS | 1.0 GHz | slice +44.6 ps routed and extracted; top -342.7 ps placed | runs 6, 8 |
 | hold at FF | met | slice -5.4 ps on 5 endpoints (ECO not yet run) | run 6 |
 | AXI4-Lite clock | 500 MHz | top +672.5 ps placed | run 8 |
-| throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload` at 6627ec9 |
+| throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload` in `make ci` at 5260b66 |
 | pack lanes | 6 to 8 | 8 | top bench |
 | slice cells | plan 27,000; bar 81,000 | 35,810 synthesized | run 3 |
 | top cells | plan 16,000; bar 48,000 | 30,551 synthesized (28,878 without buffers and ties) | run 8 |
@@ -36,7 +36,7 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 | SLVT share | at most 35% | slice 0.2% | run 6 |
 | static IR drop | 1% slice, 2% top | not measured | -- |
 | DRC and LVS | clean | slice clean; top not routed | run 6 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.7% | sign-off command at 47a37b8 and 6627ec9 |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.7% | `make ci` at 5260b66 (record 06) |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 | same |
 
 Figures marked by run come from `runs/runs.rst`. Timing rests on the SRAMs'
