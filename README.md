@@ -36,7 +36,7 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 | SLVT share | at most 35% | slice 0.2% | run 6 |
 | static IR drop | 1% slice, 2% top | not measured | -- |
 | DRC and LVS | clean | slice clean; top not routed | run 6 |
-| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.7% | `make ci` at 5260b66 (record 06) |
+| coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` at 5260b66 (record 06) |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 | same |
 
 Figures marked by run come from `runs/runs.rst`. Timing rests on the SRAMs'
