@@ -117,3 +117,15 @@ placed instances where the stage is placement.
      - 189,574
      - 57,739
      - `05 <records/05-top-placement.rst>`_
+   * - 9
+     - e93dbe9
+     - rtc_slice
+     - GDS, sign-off FAIL (4 checks)
+     - +39.0
+     - 0
+     - -7.0 (FF)
+     - 0
+     - 0
+     - 18,463
+     - 44,068
+     - `07 <records/07-slice-signoff-rerun.rst>`_

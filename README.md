@@ -12,8 +12,9 @@ placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 
 **State: not signed off.** Both levels are synthesized at full size and
 placed on their floorplans. The slice has been routed to GDS and through one
-sign-off run (FAIL: hold at FF by 5.4 ps, ten slew pins, and a naming fault in
-the scan step since fixed); the top is placed only, 343 ps short of the clock.
+sign-off run after a fix of the scan step (FAIL on four checks: hold at FF by
+7.0 ps on 5 endpoints, IR drop 1.49% against 1%, a second driver on one scan
+output, and no recorded run yet); the top is placed only, 343 ps short of the clock.
 Every open item is listed in `signoff/pending`, with its figure and cause.
 
 ![Placed top](doc/images/kopje_rtc_place.png)
@@ -22,8 +23,8 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +44.6 ps routed and extracted; top -342.7 ps placed | runs 6, 8 |
-| hold at FF | met | slice -5.4 ps on 5 endpoints (ECO not yet run) | run 6 |
+| core clock, setup at SS | 1.0 GHz | slice +39.0 ps routed and extracted; top -342.7 ps placed | runs 9, 8 |
+| hold at FF | met | slice -7.0 ps on 5 endpoints (ECO not yet run) | run 9 |
 | AXI4-Lite clock | 500 MHz | top +672.5 ps placed | run 8 |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload` in `make ci` at 5260b66 |
 | pack lanes | 6 to 8 | 8 | top bench |
@@ -34,8 +35,8 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used; 632 reserved M6 tracks free | runs 4, 6 |
 | clock-pin slew at TT | at most 60 ps | slice 37 ps | run 6 |
 | SLVT share | at most 35% | slice 0.2% | run 6 |
-| static IR drop | 1% slice, 2% top | not measured | -- |
-| DRC and LVS | clean | slice clean; top not routed | run 6 |
+| static IR drop | 1% slice, 2% top | slice 1.49% (VSS, at the metadata SRAM); top not measured | run 9 |
+| DRC and LVS | clean | slice clean; top not routed | runs 6, 9 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` at 5260b66 (record 06) |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 | same |
 
