@@ -356,7 +356,7 @@ which the slice ignores the other tile-in inputs. A short or long tile reaches
 the slice as beats ending in ``tin_last`` with ``tin_drop`` = 1, and the slice
 frees its slot without coding it.
 
-Coded-out credits count entries of the top's coded-out buffer for that slice
+Coded-out credits count entries of the top's coded-out queue for that slice
 (3 each), and metadata credits count entries of the top's record queue for
 that slice (2 each). The slice's counts start at 3 and 2 in reset, and the top
 pulses the credit once for each entry that it frees. A slice sends a tile's
@@ -369,17 +369,20 @@ which the slice samples its ``rst_n`` high (edge 0), a slice with
 ``cfg_phase`` = 0 asserts ``cout_valid`` only after odd-numbered edges and a
 slice with ``cfg_phase`` = 1 only after even-numbered edges. Both slices of a
 pair leave reset on the same edge, so they never send in the same cycle, and
-the top merges their sectors at the pair's column by taking the one that is
-valid, without a register.
+the top merges their sectors at the pair's column by loading the one that is
+valid into a column register.
 
-The top's coded-out buffer for a pair holds 6 sectors, including the port
-register. A sector that a slice presents after edge ``E`` is in the port
-register after ``E+1``. With ``cout{k}_ready`` at 1 it is accepted at
-``E+2``, and the credit pulse is on ``cout_credit`` after the same edge. The
-slice reads a sector two edges before presenting it, so the returned credit
-can be spent on a sector presented after ``E+5``. Three credits cover the
-sectors after ``E``, ``E+2`` and ``E+4``, and a slice keeps sending every
-other cycle with one cycle to spare.
+The top's coded-out buffer for a pair holds 7 sectors, a queue of 6 and the
+port register. A sector that a slice presents after edge ``E`` is in the
+column register after ``E+1`` and, with the queue empty, in the port register
+after ``E+2``. With ``cout{k}_ready`` at 1 it is accepted at ``E+3``. The
+credit pulse is on ``cout_credit`` after ``E+2``, the edge at which the sector
+enters the port register, and not after its acceptance. The slice registers
+the pulse at ``E+3`` and can read a sector in the next cycle, which it
+presents after ``E+5``. Three credits cover the sectors after ``E``, ``E+2``
+and ``E+4``, and a slice keeps sending every other cycle with one cycle to
+spare. A sector that waits in the queue returns its credit when it moves up
+into the port register.
 
 Each slice latches ``cfg_code_en`` and ``cfg_max_sectors`` with a tile's first
 beat and codes the whole tile under that configuration.

@@ -219,14 +219,28 @@ Coded-out and metadata
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each pair's sectors are merged at the pair's column, so one bus per pair runs
-east to that port's buffer (review finding R4). The merge is a plain select with
-no register, because the slices of a pair send in opposite cycles. The buffer
-holds six sectors per pair including the port register, and each slice starts
-with three credits. A sector presented after edge ``E`` is accepted at
-``E+2`` with ``cout{k}_ready`` high, and its credit can be spent on a sector
-presented after ``E+5``, so three credits keep a slice sending every other cycle
-with one cycle to spare. Records take the same way with two credits a slice. A record is released only once its tile's last sector has been accepted
-at the coded-out port, so a reader never sees a sector code before the sectors.
+east to that port's buffer (review finding R4). Because the slices of a pair
+send in opposite cycles, the merge simply loads whichever slice is valid into a
+column register. The bus from there to the east strip, about 450 um from
+column 0, then has a whole cycle.
+
+The buffer holds seven sectors per pair, a queue of six and the port register.
+Each slice starts with three credits, which count queue entries, and a credit
+goes back when its sector enters the port register rather than when it is
+accepted. A sector presented after edge ``E`` is in the column register after
+``E+1`` and in the port register after ``E+2``, and it is accepted at ``E+3``
+with ``cout{k}_ready`` high. Its credit can be spent on a sector presented
+after ``E+5``, so three credits keep a slice sending every other cycle with one
+cycle to spare. We need that spare cycle under back-pressure. With the credit
+returned at acceptance, the loop would take exactly six cycles, and after a
+stall on ``cout{k}_ready`` the slices would miss read phases that the port
+could not make up. The credit wire back to the slice has no register at the
+column, because another cycle there would need a fourth credit and two more
+queue entries.
+
+Records take the same way with two credits a slice. A record is released only
+once its tile's last sector has been accepted at the coded-out port, so a
+reader never sees a sector code before the sectors.
 
 Clocks and resets
 -----------------

@@ -234,6 +234,8 @@ module kopje_rtc (
   );
 
   // Merged coded-out buses by pair, sector acceptance by slice
+  // Each column register takes its port buffer's reset copy, so it enters reset on the same edge as the
+  // buffer and the slices' port registers, and no sector is left between them.
   logic [3:0]        sector_valid;
   logic [3:0][255:0] sector_data;
   logic [3:0][31:0]  sector_addr;
@@ -286,6 +288,8 @@ module kopje_rtc (
   rtc_out_merge u_merge0 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .local_rst_n      (fifo_rst_n[0]),
+    .scan_en          (scan_en),
     .slice_cout_valid (slice_cout_valid[1:0]),
     .slice_cout_data  (slice_cout_data[1:0]),
     .slice_cout_addr  (slice_cout_addr[1:0]),
@@ -346,6 +350,8 @@ module kopje_rtc (
   rtc_out_merge u_merge1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .local_rst_n      (fifo_rst_n[1]),
+    .scan_en          (scan_en),
     .slice_cout_valid (slice_cout_valid[3:2]),
     .slice_cout_data  (slice_cout_data[3:2]),
     .slice_cout_addr  (slice_cout_addr[3:2]),
@@ -406,6 +412,8 @@ module kopje_rtc (
   rtc_out_merge u_merge2 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .local_rst_n      (fifo_rst_n[2]),
+    .scan_en          (scan_en),
     .slice_cout_valid (slice_cout_valid[5:4]),
     .slice_cout_data  (slice_cout_data[5:4]),
     .slice_cout_addr  (slice_cout_addr[5:4]),
@@ -466,6 +474,8 @@ module kopje_rtc (
   rtc_out_merge u_merge3 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .local_rst_n      (fifo_rst_n[3]),
+    .scan_en          (scan_en),
     .slice_cout_valid (slice_cout_valid[7:6]),
     .slice_cout_data  (slice_cout_data[7:6]),
     .slice_cout_addr  (slice_cout_addr[7:6]),

@@ -1,8 +1,8 @@
 // East-strip buffer of one coded-out port.
-// A sector from the pair's column goes straight into the port register when the queue is empty and the port
-// is free, else into one of 5 queue entries. The port register and the queue hold 6 sectors, the 3 coded-out
-// credits of each slice, so the column never has to stall. Each entry loads on its own gated clock, so only the
-// port register has an input select. A credit goes back to the source slice when its sector is accepted.
+// A sector from the pair's column register goes straight into the port register when the queue is empty and
+// the port is free, else into one of 6 queue entries. The queue holds the 3 coded-out credits of each slice,
+// so the column never has to stall. Each entry loads on its own gated clock, so only the port register has an
+// input select. A credit goes back to the source slice when its sector enters the port register.
 module rtc_cout_fifo (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,7 +26,7 @@ module rtc_cout_fifo (
   output logic [1:0]   last_accepted
 );
 
-  localparam int DEPTH      = 5;
+  localparam int DEPTH      = 6;
   localparam int ENTRY_BITS = 256 + 32 + 1 + 1;
 
   logic [ENTRY_BITS-1:0] incoming;
@@ -139,6 +139,9 @@ module rtc_cout_fifo (
   assign cout_last  = out_last_q;
 
   // Credits and acceptance
+  // Returning the credit at the port register's load rather than at acceptance keeps a cycle of slack in the
+  // loop through the column register, so a stall on cout_ready costs the port no further cycles. The queue
+  // then needs an entry for every credit.
   logic       accepted;
   logic       out_source;
   logic [1:0] credit_q;
@@ -154,8 +157,8 @@ module rtc_cout_fifo (
       sector_accepted_q <= 1'b0;
       last_accepted_q   <= 2'b00;
     end else begin
-      credit_q[0]        <= accepted & ~out_source;
-      credit_q[1]        <= accepted & out_source;
+      credit_q[0]        <= out_load & ~out_next[289];
+      credit_q[1]        <= out_load & out_next[289];
       sector_accepted_q  <= accepted;
       last_accepted_q[0] <= accepted & out_last_q & ~out_source;
       last_accepted_q[1] <= accepted & out_last_q & out_source;

@@ -12,9 +12,15 @@ if [ -z "${ICG_MODEL:-}" ] || [ ! -f "$ICG_MODEL" ]; then
 fi
 rtl="${RTL_DIR:-$root/rtl}"
 files=("$rtl/rtc_pkg.sv" "$rtl/rtc_clock_gate.sv" "$ICG_MODEL")
+warnings=()
 case $test in
   tb_tile_steer) files+=("$rtl/rtc_tile_steer.sv") ;;
-  tb_out_merge)  files+=("$rtl/rtc_out_merge.sv" "$rtl/rtc_cout_fifo.sv") ;;
+  tb_out_merge)
+    files+=("$rtl/rtc_out_merge.sv" "$rtl/rtc_cout_fifo.sv")
+    # An unconnected pin must stop the build, because -Wno-style hides it and the simulation then runs
+    # with the pin undriven
+    warnings=(-Wwarn-PINMISSING -Werror-PINMISSING)
+    ;;
   tb_meta_merge) files+=("$rtl/rtc_meta_merge.sv") ;;
   tb_axil_regs)  files+=("$rtl/rtc_axil_regs.sv" "$rtl/rtc_counters.sv") ;;
   tb_kopje_rtc)
@@ -36,7 +42,7 @@ case $test in
 esac
 rm -rf "$out"
 mkdir -p "$out"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -O1 --top-module "$test" \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style "${warnings[@]}" -O1 --top-module "$test" \
   -Mdir "$out" -o sim "${files[@]}" "$root/tests/unit/top/$test.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "TEST FAIL: build"; exit 1; }
 "$out/sim" "${@:3}" | tee "$out/run.log"

@@ -1,5 +1,4 @@
-// Unit test of rtc_out_merge with rtc_cout_fifo: opposite-cycle select, full rate on 3 credits, order,
-// back-pressure, buffer bound and reset. +same_phase gives both slice models one phase, which must fail.
+// Unit test of the coded-out column register and port buffer of one slice pair
 `timescale 1ns/1ps
 module tb_out_merge;
 
@@ -31,6 +30,8 @@ module tb_out_merge;
   rtc_out_merge u_merge (
     .clk              (clk),
     .rst_n            (rst_n),
+    .local_rst_n      (local_rst_n),
+    .scan_en          (1'b0),
     .slice_cout_valid (slice_cout_valid),
     .slice_cout_data  (slice_cout_data),
     .slice_cout_addr  (slice_cout_addr),
@@ -65,13 +66,14 @@ module tb_out_merge;
   int errors = 0;
 
   task automatic fail(input string what);
-    $display("ERROR %0t: %s", $time, what);
+    if (errors < 20) $display("ERROR %0t: %s", $time, what);
     errors++;
   endtask
 
-  // Slice models with the egress timing: a read in a read-phase cycle spends a credit, its sector is in the
-  // port register two edges later, and a returned credit is registered and usable in the next cycle.
+  // Slice models with the egress timing: a read in a read-phase cycle spends a credit, its sector is presented
+  // after the next edge, and a returned credit is registered and usable in the next cycle.
   localparam int CREDITS = 3;
+  localparam int BUFFER  = 2 * CREDITS + 1;
 
   bit         same_phase = 0;
   bit [1:0]   want = '0;
@@ -101,6 +103,7 @@ module tb_out_merge;
         credit_return[s]    <= 1'b0;
         credit_count[s]     <= CREDITS;
         slice_cout_valid[s] <= 1'b0;
+        read_time[s].delete();
       end else begin
         read_phase[s]       <= ~read_phase[s];
         credit_return[s]    <= cout_credit[s];
@@ -133,44 +136,141 @@ module tb_out_merge;
     if (slice_cout_valid == 2'b11) fail("both slices valid in one cycle");
   end
 
-  // Port order, acceptance and held data, sampled just before the edge
+  // Port checks, sampled just before the edge. Every sector presented by a slice is queued with its cycle. A
+  // sector presented in cycle P is in the port register from cycle P+2 on, so from then a ready cycle without
+  // cout_valid is lost. The credit pulse comes in the cycle in which its sector is first at the port.
+  typedef struct {
+    int     source;
+    int     number;
+    longint presented;
+  } sector_t;
+
+  sector_t      expected [$];
+  bit           in_reset = 1;
+  bit           demand_check = 0;
   int           received [2];
   int           lasts [2];
   int           busy_cycles = 0;
   int           window = 0;
   int           occupancy_max = 0;
-  int           in_buffer = 0;
+  int           in_top = 0;
+  int           ready_cycles = 0;
+  int           stalled_cycles = 0;
+  int           lost_cycles = 0;
+  int           lost_with_sector = 0;
+  int           early_sectors = 0;
+  int           misplaced_credits = 0;
   logic [255:0] held_data;
   bit           holding = 0;
+  bit           port_was_valid = 0;
+  bit           port_was_accepted = 0;
 
   always @(negedge clk) begin
     #0.2;
-    if (cout_valid && cout_ready) begin
-      automatic int s = cout_data[0];
-      if (cout_data[31:1] != 31'(received[s])) begin
-        fail($sformatf("slice %0d sector %0d out of order (got %0d)", s, received[s], cout_data[31:1]));
+    if (!in_reset) begin
+      automatic bit         accepted = cout_valid && cout_ready;
+      automatic bit         loaded = cout_valid && (!port_was_valid || port_was_accepted);
+      automatic logic [1:0] credit_due = loaded ? 2'(1 << cout_data[0]) : 2'b00;
+
+      if (cout_valid) begin
+        if (expected.size() == 0) begin
+          fail("cout_valid with no sector presented");
+        end else if (cout_data[31:0] != {31'(expected[0].number), 1'(expected[0].source)}) begin
+          fail($sformatf("port holds slice %0d sector %0d, expected slice %0d sector %0d", cout_data[0],
+                         cout_data[31:1], expected[0].source, expected[0].number));
+        end else if (cycle - expected[0].presented < 2) begin
+          if (early_sectors == 0) begin
+            fail($sformatf("slice %0d sector %0d at the port %0d cycles after it was presented", expected[0].source,
+                           expected[0].number, cycle - expected[0].presented));
+          end
+          early_sectors++;
+        end
       end
-      received[s]++;
+      if (accepted) begin
+        received[cout_data[0]]++;
+        if (expected.size() != 0) void'(expected.pop_front());
+      end
+      if (cout_ready && !cout_valid && expected.size() != 0 && cycle - expected[0].presented >= 2) begin
+        if (lost_with_sector == 0) begin
+          fail($sformatf("ready cycle lost with slice %0d sector %0d in the buffer", expected[0].source,
+                         expected[0].number));
+        end
+        lost_with_sector++;
+      end
+      if (demand_check) begin
+        if (cout_ready) ready_cycles++;
+        else stalled_cycles++;
+        if (cout_ready && !cout_valid) lost_cycles++;
+      end
+      if (cout_credit != credit_due) begin
+        if (misplaced_credits == 0) begin
+          fail($sformatf("cout_credit %b with %b due from the port register's load", cout_credit, credit_due));
+        end
+        misplaced_credits++;
+      end
+      if (window > 0) begin
+        window--;
+        if (accepted) busy_cycles++;
+      end
+      for (int s = 0; s < 2; s++) if (last_accepted[s]) lasts[s]++;
+      if (holding && cout_valid && cout_data != held_data) fail("cout_data changed while not accepted");
+
+      // Sectors in the column register, the queue and the port register after the next edge. The credits
+      // bound them to the buffer's size.
+      for (int s = 0; s < 2; s++) begin
+        if (slice_cout_valid[s]) expected.push_back('{s, int'(slice_cout_data[s][31:1]), cycle});
+      end
+      in_top = expected.size();
+      if (in_top > occupancy_max) occupancy_max = in_top;
+
+      holding           = cout_valid && !cout_ready;
+      held_data         = cout_data;
+      port_was_valid    = cout_valid;
+      port_was_accepted = accepted;
     end
-    if (window > 0) begin
-      window--;
-      if (cout_valid && cout_ready) busy_cycles++;
-    end
-    for (int s = 0; s < 2; s++) if (last_accepted[s]) lasts[s]++;
-    if (holding && cout_valid && cout_data != held_data) fail("cout_data changed while not accepted");
-    holding   = cout_valid && !cout_ready;
-    held_data = cout_data;
-    in_buffer = int'(u_fifo.count_q) + int'(cout_valid);
-    if (in_buffer > occupancy_max) occupancy_max = in_buffer;
   end
 
+  // Back-pressure with the slices always sending: cout_ready is low in about permille/1000 of the cycles, from
+  // a fixed seed. A credit that comes back too late makes a slice miss its read phase, and the port then has
+  // a ready cycle with nothing to send.
+  function automatic int unsigned next_random(input int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  task automatic back_pressure(input int permille, input int unsigned seed, input int cycles);
+    automatic int unsigned state = seed;
+    ready_cycles   = 0;
+    stalled_cycles = 0;
+    lost_cycles    = 0;
+    demand_check   = 1;
+    repeat (cycles) begin
+      @(negedge clk);
+      state = next_random(state);
+      cout_ready <= state % 1000 >= permille;
+    end
+    @(negedge clk);
+    cout_ready <= 1'b1;
+    demand_check = 0;
+    $display("back-pressure %0d/1000 seed %h: %0d ready cycles, %0d stalled, %0d lost", permille, seed,
+             ready_cycles, stalled_cycles, lost_cycles);
+    if (lost_cycles != 0) fail($sformatf("%0d ready cycles without a sector while both slices had sectors",
+                                         lost_cycles));
+  endtask
+
   initial begin
+    // +same_phase puts both slice models on one phase, which must fail
     if ($test$plusargs("same_phase")) same_phase = 1;
     repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (4) @(negedge clk);
+    @(negedge clk);
+    in_reset = 0;
+    repeat (3) @(negedge clk);
 
-    // Full rate: both slices always have a sector, port always ready
+    // Full rate: both slices always have a sector, port always ready. A sector read at edge E-1 is presented
+    // after E and its credit is registered by the slice at E+3, so the credit is spent again at E+4.
     want = 2'b11;
     repeat (100) @(negedge clk);
     starved[0] = 0;
@@ -180,7 +280,11 @@ module tb_out_merge;
     if (busy_cycles != 256) fail($sformatf("port busy %0d of 256 cycles at full rate", busy_cycles));
     if (starved[0] != 0 || starved[1] != 0) fail($sformatf("read-phase cycles without a credit: %0d, %0d", starved[0], starved[1]));
     $display("full rate: port busy %0d/256, credit round trip %0d cycles from read to usable credit", busy_cycles, round_trip_max);
-    if (round_trip_max > 2 * CREDITS) fail("round trip longer than the credits cover");
+    if (round_trip_max != 5) fail("credit round trip differs from the specification's");
+
+    // Rare and frequent stalls on the port
+    back_pressure(10, 32'h1d87_2b41, 4000);
+    back_pressure(90, 32'h6c07_8965, 4000);
 
     // Back-pressure on the port, with gaps at the slices
     repeat (3000) begin
@@ -192,7 +296,7 @@ module tb_out_merge;
     cout_ready <= 1'b0;
     repeat (100) @(negedge clk);
     if (credit_count[0] != 0 || credit_count[1] != 0) fail("credits left while the port is stalled");
-    if (in_buffer != 2 * CREDITS) fail($sformatf("%0d sectors buffered while stalled", in_buffer));
+    if (in_top != BUFFER) fail($sformatf("%0d sectors buffered while stalled", in_top));
     cout_ready <= 1'b1;
     want = 2'b00;
     repeat (100) @(negedge clk);
@@ -201,7 +305,7 @@ module tb_out_merge;
       if (credit_count[s] != CREDITS) fail($sformatf("slice %0d has %0d credits at the end", s, credit_count[s]));
       if (lasts[s] != sent[s] / 16) fail("last_accepted count");
     end
-    if (occupancy_max > 2 * CREDITS) fail($sformatf("buffer held %0d sectors", occupancy_max));
+    if (occupancy_max > BUFFER) fail($sformatf("buffer held %0d sectors", occupancy_max));
 
     // Reset: cout_valid clears at the first edge that samples rst_n low
     cout_ready <= 1'b0;
@@ -209,11 +313,34 @@ module tb_out_merge;
     repeat (20) @(negedge clk);
     if (!cout_valid) fail("no sector waiting before reset");
     rst_n <= 1'b0;
+    in_reset = 1;
     repeat (8) begin
       @(negedge clk);
       if (cout_valid) fail("cout_valid after an edge that sampled rst_n low");
     end
 
+    // Restart at full rate. The sectors caught in reset are lost, and nothing of them may reach the port.
+    expected.delete();
+    port_was_valid = 0;
+    port_was_accepted = 0;
+    holding = 0;
+    cout_ready <= 1'b1;
+    want = 2'b11;
+    rst_n <= 1'b1;
+    @(negedge clk);
+    in_reset = 0;
+    repeat (20) @(negedge clk);
+    busy_cycles = 0;
+    window = 100;
+    repeat (100) @(negedge clk);
+    if (busy_cycles != 100) fail($sformatf("port busy %0d of 100 cycles after reset", busy_cycles));
+    want = 2'b00;
+    repeat (20) @(negedge clk);
+    if (expected.size() != 0) fail($sformatf("%0d sectors never reached the port", expected.size()));
+
+    if (early_sectors > 1) fail($sformatf("%0d sectors at the port early", early_sectors));
+    if (misplaced_credits > 1) fail($sformatf("%0d cycles with a misplaced credit", misplaced_credits));
+    if (lost_with_sector > 1) fail($sformatf("%0d ready cycles lost with a sector in the buffer", lost_with_sector));
     $display("out_merge: %0d errors, sent %0d/%0d, buffer peak %0d", errors, sent[0], sent[1], occupancy_max);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL");
