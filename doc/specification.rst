@@ -320,15 +320,32 @@ top will.
 Top
 ~~~
 
-The top places the slices in two rows of four on a 634.176 x 295.38 um die
-(core 632.016 x 293.22 um).
+The top places the slices in two rows of four on a 662.256 x 295.38 um die
+(core 660.096 x 293.22 um).
 Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) and
 slice ``2k+1`` in the south row (MX), so that both south pin edges face the
 12 um channel between the rows. Columns are 150.528 um apart with 12 um
-channels. A west strip of 14.7 um holds the tile-in port registers and the
-steering, an east strip of 25.1 um the coded-out buffers and the metadata
-merge, and a north strip of 9 um the register block and counters. Each pair's column
-registers, trackers and merge are fenced into the channel beside the pair.
+channels. A west strip of 19.3 um holds the tile-in port registers and the
+steering, an east strip of 38.7 um the coded-out buffers and the metadata
+merge, and a north strip of 9 um the register block and counters. The strips
+are sized for 38% utilization of the logic fenced into them, because at 50%
+their M2 and M3 were over full in global routing.
+
+Each pair's column registers stand in fences 4.92 um wide beside its slices'
+pin edges. A fence runs through the pin halves of both slices and across the
+channel between the rows, with the tile-in column register and trackers beside
+the west pins and the coded-out column register beside the east pins. The
+channel between two columns therefore holds one pair's coded-out register and
+the next pair's tile-in register, and column 0's tile-in register and column
+3's coded-out register stand at the inner edges of the strips. The buses can
+then meet the pins at any height of the pin half, instead of all running in the
+channel between the rows.
+
+The global router merges a hardened block's obstructions on one layer into a
+single rectangle, so the slice's M6 lines would close M6 over the whole slice,
+reserved tracks included. The top therefore reads a copy of the slice's LEF
+without its M6 lines and places the same lines as routing obstructions of its
+own. The detailed router and sign-off see the same shapes either way.
 
 The top's grid has M7 straps of 0.544 um on a 10.752 um pitch, joined to the
 slices' M6 pins by via arrays, and M8 and M9 straps of 1.6 um on 21.6 um and

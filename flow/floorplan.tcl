@@ -7,7 +7,49 @@ if {$::level eq "kopje_rtc"} {
   slice_settings eval [list source [file join $::flow_dir settings rtc_slice.tcl]]
 }
 
-read_lefs
+# The global router merges a block's obstructions on one layer into a single rectangle, which closes M6
+# over the whole slice, reserved tracks included. The top therefore reads a run-time copy of the slice's
+# LEF without its M6 lines and places the same lines as routing obstructions of its own.
+if {$::level eq "kopje_rtc"} {
+  set in [open $::block_views/rtc_slice.lef]
+  set slice_lef [split [read $in] \n]
+  close $in
+  set kept {}
+  set slice_m6_lines {}
+  set in_obs 0
+  set layer ""
+  foreach line $slice_lef {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [lindex $words 0] eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+      if {$layer eq "M6"} {
+        continue
+      }
+    } elseif {$in_obs && $layer eq "M6" && [lindex $words 0] eq "RECT"} {
+      lappend slice_m6_lines [lrange $words 1 4]
+      continue
+    }
+    lappend kept $line
+  }
+  if {[llength $slice_m6_lines] == 0} {
+    error "no M6 obstructions in $::block_views/rtc_slice.lef"
+  }
+  set route_lef $::build_dir/rtc_slice.route.lef
+  set out [open $route_lef w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  set views $::block_views
+  set ::block_views ""
+  read_lefs
+  set ::block_views $views
+  read_lef $route_lef
+} else {
+  read_lefs
+}
 read_verilog $::build_dir/1_synth.v
 link_design $::level
 
@@ -346,7 +388,12 @@ if {$::level eq "rtc_slice"} {
   # grid of the top, whose offset follows.
   set x_grid 0.432
   set y_grid 0.064
-  set array_x [expr {ceil(($core_margin + $west_width) / $x_grid) * $x_grid}]
+  # Each pair's column registers stand in fences beside its slices' pin edges, across the channel between
+  # the rows, so that their buses can meet the pins at any height of the pin half. The channel between
+  # two columns holds one column's coded-out register and the next column's tile-in register. Column 0's
+  # tile-in register and column 3's coded-out register stand at the edges of the strips.
+  set pin_fence_width [expr {($column_channel - 2 * $macro_halo) / 2.0}]
+  set array_x [expr {ceil(($core_margin + $west_width + $pin_fence_width) / $x_grid) * $x_grid}]
   set array_y [expr {ceil(($core_margin + $edge_channel) / $y_grid) * $y_grid}]
   set slice_m4_offset [slice_settings eval {set m4_track_offset}]
   set m4_offset [modulo [expr {$array_y + $slice_height - $slice_m4_offset}] 0.048]
@@ -355,7 +402,7 @@ if {$::level eq "rtc_slice"} {
     incr rise -1
   }
   set north_y [expr {$array_y + $rise * $y_grid}]
-  set die_width [expr {ceil(($array_x + $array_width + $east_width + $core_margin) / 0.216) * 0.216}]
+  set die_width [expr {ceil(($array_x + $array_width + $pin_fence_width + $east_width + $core_margin) / 0.216) * 0.216}]
   set die_height [expr {ceil(($north_y + $slice_height + $north_height + $core_margin) / 0.27) * 0.27}]
   initialize_floorplan \
     -site $place_site \
@@ -374,17 +421,32 @@ if {$::level eq "rtc_slice"} {
   foreach slice $slices {
     $slice setPlacementStatus FIRM
   }
+
+  # The slice's own M6 lines, mirrored with the south row
+  set m6 [$tech findLayer M6]
+  foreach slice $slices {
+    lassign [$slice getLocation] x0 y0
+    set height [$slice_master getHeight]
+    foreach line $slice_m6_lines {
+      lassign [lmap value $line {dbu $value}] x1 y1 x2 y2
+      if {[$slice getOrient] eq "MX"} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      odb::dbObstruction_create $block $m6 [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]
+    }
+  }
+  utl::info FLW 506 "[llength $slice_m6_lines] M6 obstructions placed over each slice."
   store_property slice_array_x $array_x
 
-  # Fences for the strips and for the column logic in the channel between the rows
+  # Fences for the strips and for the column registers
   set core [$block getCoreArea]
   set core_llx [um [$core xMin]]
   set core_lly [um [$core yMin]]
   set core_urx [um [$core xMax]]
   set core_ury [um [$core yMax]]
   set fences [dict create \
-    west [list $core_llx $core_lly [expr {$array_x - $macro_halo}] $core_ury] \
-    east [list [expr {$array_x + $array_width + $macro_halo}] $core_lly $core_urx $core_ury] \
+    west [list $core_llx $core_lly [expr {$array_x - $macro_halo - $pin_fence_width}] $core_ury] \
+    east [list [expr {$array_x + $array_width + $macro_halo + $pin_fence_width}] $core_lly $core_urx $core_ury] \
     north [list [expr {$array_x - $macro_halo}] [expr {$north_y + $slice_height + $macro_halo}] [expr {$array_x + $array_width + $macro_halo}] $core_ury]]
   # Each strip is cut into bands, south to north, one for each unit that it holds, in proportion to the
   # unit's cells
@@ -402,9 +464,13 @@ if {$::level eq "rtc_slice"} {
     }
     dict unset fences $strip
   }
+  set pin_y1 [expr {$array_y + $slice_height / 2.0}]
+  set pin_y2 [expr {$north_y + $slice_height / 2.0}]
   for {set k 0} {$k < 4} {incr k} {
     set x [expr {$array_x + $k * $column_pitch}]
-    dict set fences column$k [list $x [expr {$array_y + $slice_height + $macro_halo}] [expr {$x + $slice_width}] [expr {$north_y - $macro_halo}]]
+    dict set fences column$k [list [expr {$x - $macro_halo - $pin_fence_width}] $pin_y1 [expr {$x - $macro_halo}] $pin_y2]
+    set x [expr {$x + $slice_width + $macro_halo}]
+    dict set fences merge$k [list $x $pin_y1 [expr {$x + $pin_fence_width}] $pin_y2]
   }
   set groups {}
   foreach inst [$block getInsts] {

@@ -19,7 +19,11 @@ file mkdir $report_dir
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set grt_args [list -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose]
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+set grt_args [list -congestion_iterations $iterations -congestion_report_file $report_dir/congestion.rpt -verbose]
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  lappend grt_args -allow_congestion
+}
 # At the top the long buses go to the upper layers, whose resistance is a third of M2's
 if {[info exists route_resistance_aware] && $route_resistance_aware} {
   lappend grt_args -resistance_aware
@@ -98,7 +102,10 @@ puts $summary "m6_shapes_on_reserved_tracks $on_reserved"
 close $summary
 puts [exec cat $report_dir/summary.rpt]
 if {$violations > 0} {
-  error "detailed route left $violations violations (see $drc_report)"
+  if {![info exists route_keep_violations] || !$route_keep_violations} {
+    error "detailed route left $violations violations (see $drc_report)"
+  }
+  utl::warn FLW 581 "Detailed route left $violations violations (see $drc_report); the database is kept."
 }
 if {$on_reserved > 0} {
   error "$on_reserved M6 signal shapes on the top's reserved tracks"

@@ -23,10 +23,10 @@ set column_channel 12.0
 set row_channel 12.0
 set edge_channel 4.32
 set strip_min_width 10.0
-set strip_utilization 0.5
+set strip_utilization 0.38
 
-# Fences by hierarchy, first match wins (? stands for the hierarchy separator). Each pair's column register
-# sits between its slices. The rest of the steering stays at the west edge with the tile-in port registers,
+# Fences by hierarchy, first match wins (? stands for the hierarchy separator). Each pair's tile-in column
+# register stands beside its slices' west pin edges and its coded-out column register beside the east ones. The rest of the steering stays at the west edge with the tile-in port registers,
 # because tin_ready is decided in one cycle from the edge register, the trackers and the free-slot counts.
 # Each reset copy sits with its loads.
 set fence_patterns {
@@ -34,6 +34,7 @@ set fence_patterns {
   u_steer1?column_* column1 u_steer1?slice_* column1 u_steer1?u_column_gate* column1
   u_steer2?column_* column2 u_steer2?slice_* column2 u_steer2?u_column_gate* column2
   u_steer3?column_* column3 u_steer3?slice_* column3 u_steer3?u_column_gate* column3
+  u_merge0* merge0 u_merge1* merge1 u_merge2* merge2 u_merge3* merge3
   u_steer0* west0 u_steer1* west1 u_steer2* west2 u_steer3* west3
   u_reset_pipe?g_steer*0* west0 u_reset_pipe?g_steer*1* west1 u_reset_pipe?g_steer*2* west2
   u_reset_pipe?g_steer*3* west3 u_reset_pipe?g_slice*0* column0 u_reset_pipe?g_slice*1* column0
@@ -95,7 +96,10 @@ set cts_max_wire_length 40
 # The clock gates are built as a tree of their own: clustered the stock way (4 gates within 277 um) and
 # unbalanced against the registers, they left the top's registers 583 to 830 ps after the pin. Smaller
 # clusters, balanced levels and buffers every 60 um gave 482 to 729 ps with the pin in the middle.
-set cts_extra_args {-macro_clustering_size 8 -macro_clustering_max_diameter 40 -balance_levels -distance_between_buffers 60}
+# The tree's nets keep default rules: under congestion the global router took the double-spacing rules
+# off one clock net a round, about three minutes each.
+set cts_extra_args {-macro_clustering_size 8 -macro_clustering_max_diameter 40 -balance_levels -distance_between_buffers 60 \
+  -apply_ndr none}
 # Each slice's clock pin gets a buffer of its own, as the SRAMs do inside the slice
 set sram_clock_pin clk
 set cts_sram_buffer BUFx8_ASAP7_75t_L
@@ -109,11 +113,19 @@ set cts_setup_margin 10
 set cts_hold_margin 10
 
 # Routing
-set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 over the slices is the buses' main horizontal resource, and its free tracks are clean and straight.
+# It takes no adjustment, since the router rounds each routing cell's capacity down: a cell of 0.57 um
+# holds two or three free tracks there, and even 5% left one or two.
+set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.25 M6 0.0 M7 0.25}
 set route_resistance_aware 1
 set route_setup_margin 0
 set route_hold_margin 20
 set route_end_iteration 64
+# The first pass takes the top to GDS and sign-off however dirty: what global and detailed routing leave
+# is kept and reported, and sign-off's routing and drc checks judge it.
+set route_congestion_iterations 30
+set route_allow_congestion 1
+set route_keep_violations 1
 
 # Finishing
 set finish_corners {slow typical fast}
