@@ -354,7 +354,7 @@ slices' M6 pins by via arrays, and M8 and M9 straps of 1.6 um on 21.6 um and
 The supply comes from a flip-chip bump array over the die. Each bump has a
 16 um pad on an M9 strap of its own rail, so the bumps of one rail stand
 43.008 um apart across the straps and 43.2 um apart along them, with the VSS
-rows half a pitch from the VDD rows (105 VDD and 90 VSS bumps). The sign-off IR
+rows half a pitch from the VDD rows (112 VDD and 96 VSS bumps on the 662 um die). The sign-off IR
 analysis is fed at three points 6 um apart on the strap under each pad.
 
 Each vertical cut between columns carries the tile-in buses of the pairs east

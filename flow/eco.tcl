@@ -55,7 +55,9 @@ proc net_pins {} {
 # Repair, hold with scan_en free as in the earlier stages
 set before [net_pins]
 remove_fillers
-repair_design
+# Every signal net is routed again below. Between the two routes of the slice (run 13), 1% of the pins
+# over 100 ps on unchanged nets rose by 30% or more in slew, so the repair aims 25% under the limit.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin

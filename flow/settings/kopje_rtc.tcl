@@ -92,7 +92,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 20
-set cts_max_wire_length 40
+# Repair of the finished tree's long nets, with buffers at most this far apart (um). At 40 um it added
+# 142 buffers to the top's tree and spread its registers' latency at SS to 796-992 ps (1st to 99th
+# percentile); at 120 um it added 24 and gave 717-868 ps (trials on run 14's placed top).
+set cts_max_wire_length 120
 # The clock gates are built as a tree of their own: clustered the stock way (4 gates within 277 um) and
 # unbalanced against the registers, they left the top's registers 583 to 830 ps after the pin. Smaller
 # clusters, balanced levels and buffers every 60 um gave 482 to 729 ps with the pin in the middle.

@@ -38,3 +38,13 @@ to ``u_egress.g_word_entry[0].data[190]`` SI, -1.8 ps at FF) and stays open on
 slew: 91 to 138 pins over 320 ps at the three corners, worst 385 ps. The
 repair found 9 slew violations where sign-off finds 138, so the two read the
 limit or the parasitics differently; that has not been traced.
+
+Later tracing (session of record 11) showed that guess to be wrong. The flow's
+set-up on the ECO layout with sign-off's SPEF gives sign-off's 138 and 135 pins
+exactly, and RSZ-0034 counts nets (the 9 nets held 149 pins). The misses after
+the ECO are on nets that it did not touch: it repairs on run 11's wiring and
+then routes every net again, and 134 of the 138 pins at SS are on nets whose new
+routes came out slower (net ``_27747_`` went from 40 to 113 um). The hold
+endpoint has the same cause: its repair saw +32.5 ps, and the reroute made clock
+net ``clknet_leaf_7_clk`` 96 um shorter, which clocks word entry 2 about 31 ps
+earlier at FF.
