@@ -99,8 +99,11 @@ build/%/5_2_route.odb: build/%/.route.md5
 	$(call openroad,$*,flow/route.tcl,5_2_route)
 
 # Fill, extraction, final timing, hand-off files and GDS
-# The top's GDS takes in the slice's GDS from the stage that its views come from
-slice_gds = build/rtc_slice/$(SLICE_VIEWS_FROM).gds
+# The top's GDS takes in the slice's GDS, by default from the stage that its views come from. With views
+# from the slice's clock tree the top starts before the slice is routed, and SLICE_GDS_FROM names the
+# slice's final layout.
+SLICE_GDS_FROM ?= $(SLICE_VIEWS_FROM)
+slice_gds = build/rtc_slice/$(SLICE_GDS_FROM).gds
 top_gds = $(if $(filter kopje_rtc,$(1)),$(wildcard $(slice_gds)) --text "slice_gds=$(slice_gds)")
 
 build/%/.finish.md5: build/%/5_2_route.odb FORCE
@@ -129,8 +132,9 @@ SLICE_VIEWS_FROM ?= 4_place
 slice_views := build/rtc_slice/views/rtc_slice.lef $(foreach corner,SS TT FF,build/rtc_slice/views/rtc_slice_$(corner).lib)
 slice-views: $(slice_views)
 
-# A final stage (6_final, or eco/6_final after the ECO) is built by its GDS rule
-slice_views_source = build/rtc_slice/$(SLICE_VIEWS_FROM)$(if $(filter 4_place,$(SLICE_VIEWS_FROM)),.odb,.gds)
+# A final stage (6_final, or eco/6_final after the ECO) is built by its GDS rule, placement and the clock
+# tree by their databases
+slice_views_source = build/rtc_slice/$(SLICE_VIEWS_FROM)$(if $(filter 4_place 5_1_cts,$(SLICE_VIEWS_FROM)),.odb,.gds)
 
 build/rtc_slice/.views.md5: $(slice_views_source) FORCE
 	@$(stamp) $@ build/rtc_slice/$(SLICE_VIEWS_FROM).odb build/tech/.tech.md5 flow/common.tcl flow/abstract.tcl \

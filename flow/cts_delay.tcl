@@ -53,6 +53,111 @@ foreach inst [$block getInsts] {
     against the top's [format %.1f $registers] ps at $slow_corner."
 }
 
+# Clock gates. The tree builder takes each gate as a sink with an insertion delay of its own, as it does
+# the slices, and left the gated registers about 100 ps ahead of the free ones, which also takes that
+# much from every enable path. Each gate whose registers run early gets delay buffers ahead of its clock pin.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc insert_pin_delay {iterm master_name count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master clkdelay_gate_${::gate_delay_count}]
+    set delayed [odb::dbNet_create $block clknet_delay_gate_${::gate_delay_count}]
+    incr ::gate_delay_count
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $delayed
+  }
+  $iterm connect $net
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [gated_registers $inst]
+    if {[llength $registers] > 0} {
+      lappend gates [list $inst $registers]
+      foreach register $registers {
+        dict set gated [$register getName] 1
+      }
+    }
+  }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && ![dict exists $gated [$inst getName]]} {
+    lappend free $inst
+  }
+}
+set ::gate_delay_count 0
+# Mean clk arrival at those of the registers that clk reaches, or "" for none
+proc mean_clk_arrival_at {insts corner} {
+  set arrivals {}
+  foreach inst $insts {
+    if {![catch {clock_arrival_at [$inst findITerm CLK] $corner clk} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set free_arrival [mean_clk_arrival_at $free $slow_corner]
+if {[llength $gates] > 0 && $free_arrival ne ""} {
+  set delayed_gates 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set gated_arrival [mean_clk_arrival_at $registers $slow_corner]
+    if {$gated_arrival eq ""} {
+      continue
+    }
+    set count [expr {min(int(floor(($free_arrival - $gated_arrival) / $cts_delay_step)), $cts_gate_delay_max)}]
+    if {$count > 0} {
+      insert_pin_delay [$gate findITerm CLK] $cts_delay_buffer $count
+      incr delayed_gates
+    }
+  }
+  utl::info FLW 554 "$delayed_gates of [llength $gates] clock gates behind $::gate_delay_count delay buffers, against the\
+    free registers' [format %.1f $free_arrival] ps at [llength $free] registers at $slow_corner."
+}
+
 # A second clock's tree waits for clk at the registers that cross between them (finding R3): their mean
 # tree insertions are matched
 foreach clock [lmap c [all_clocks] {get_name $c}] {

@@ -112,6 +112,8 @@ set cts_macro_buffer_delay 25
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_delay_step 30
 set cts_delay_max 40
+# Delay buffers at most ahead of one clock gate
+set cts_gate_delay_max 5
 set cts_setup_margin 10
 set cts_hold_margin 10
 
@@ -123,7 +125,9 @@ set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.25 M6 0.0 M7 0.25}
 set route_resistance_aware 1
 set route_setup_margin 0
 set route_hold_margin 20
-set route_end_iteration 64
+# The first pass bounds detailed routing at 12 iterations, so that a route that does not converge still
+# reaches GDS and sign-off within a working session.
+set route_end_iteration 12
 # The first pass takes the top to GDS and sign-off however dirty: what global and detailed routing leave
 # is kept and reported, and sign-off's routing and drc checks judge it.
 set route_congestion_iterations 30
