@@ -1,17 +1,21 @@
 #!/bin/sh
-# Runs the equivalence proofs of surviving mutants with SymbiYosys and ends with a count of passed and failed proofs.
+# Runs the equivalence proofs of surviving mutants with SymbiYosys and ends with a count of passed and failed runs.
 # Usage, from the repository root: tests/formal/run.sh [output folder]   (default build/formal)
 out=$(realpath -m "${1:-build/formal}")
 mkdir -p "$out"
 cd "$(dirname "$0")"
 passed=0
 failed=0
-for proof in transpose_read_issue steer_column_load ingress_idle_fields; do
-  if timeout 3600 sby -f -d "$out/$proof" $proof.sby > "$out/$proof.log" 2>&1 && grep -q 'DONE (PASS' "$out/$proof.log"; then
-    echo "pass  $proof"
+for run in transpose_read_issue steer_column_load ingress_idle_fields pack_flush_mask:prove pack_flush_mask:cover; do
+  proof=${run%%:*}
+  task=${run#"$proof"}
+  task=${task#:}
+  name=$proof${task:+_$task}
+  if timeout 3600 sby -f -d "$out/$name" $proof.sby $task > "$out/$name.log" 2>&1 && grep -q 'DONE (PASS' "$out/$name.log"; then
+    echo "pass  $name"
     passed=$((passed + 1))
   else
-    echo "FAIL  $proof (see $out/$proof.log)"
+    echo "FAIL  $name (see $out/$name.log)"
     failed=$((failed + 1))
   fi
 done
