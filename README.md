@@ -54,7 +54,7 @@ figures are recorded in `runs/signoff.csv`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | testbenches of both levels, the reference package, SRAM macro models |
 | `model/` | Python reference model of the coded format |
-| `tests/` | unit tests of the RTL (`tests/unit`) and generated vectors (`tests/cases`) |
+| `tests/` | unit tests of the RTL (`tests/unit`), proofs that surviving mutants change no output (`tests/formal`) and generated vectors (`tests/cases`) |
 | `sdc/` | constraints per level and mode (`func`, `shift`) |
 | `flow/` | technology set-up, synthesis and one OpenROAD script per stage |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock skew and slew, cell mix, RC and stage-margin correlation, bump array |
@@ -77,10 +77,11 @@ The test command is
 
     make ci
 
-It runs the model's self-check, the unit tests, the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, the slice's flow
-through placement with `signoff run --early`, the floorplan check on the
-placed slice, and the top's synthesis with `signoff run --early`.
+It runs the model's self-check, the unit tests, the mutant proofs, the
+sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, the slice's flow through placement with `signoff run --early`, the
+floorplan check on the placed slice, and the top's synthesis with `signoff run
+--early`.
 
 Each stage of the flow is a make target that reruns when the content of its
 inputs changes: `make synth|floorplan|pdn|place|cts|route|finish|eco
