@@ -63,8 +63,9 @@ again. The survivors are the seven below, with the check's own wording.
 We looked for a port difference for each one. None of them has one that a
 test can reach under the interface's rules, so the benches are unchanged. Four
 are settled by proofs of our own in ``tests/formal`` (SymbiYosys, run by
-``tests/formal/run.sh``), and each proof was seen to fail on a bad copy of its
-RTL or its assumptions.
+``tests/formal/run.sh`` and ``make ci``), and a fifth carries the slice's part
+of the argument for survivor 14. Each proof was seen to fail on a bad copy of
+its RTL or its assumptions.
 
 =========  =========  ==========================================================  ================================
 level      survivor   finding                                                     evidence
@@ -86,10 +87,10 @@ rtc_slice  15         Equivalent. The extra mask bit lies just above a flushed  
                       word's end, where only zeros can be.                        covers reach the changed mask
 rtc_slice  101        Equivalent. Inside a subblock the entry being filled is     ``transpose_read_issue``, PDR,
                       never complete, so the row term adds nothing.               1 s
-kopje_rtc  14         The stuck bit is on the sum of slices 0 to 4 (the fifth     argument; the slice bench
-                      adder of the chain in the check's mutated netlist). A       checks the sending slots
-                      status pulse comes with a last sector, and even and odd
-                      slices send on opposite edges counted from one release
+kopje_rtc  14         The stuck bit is on the sum of slices 0 to 4 (the fifth     ``egress_send_phase``, PDR, 1 s,
+                      adder of the chain in the check's mutated netlist). A       and the top's reset copies
+                      status pulse leaves only in a read phase, and the read
+                      phases of even and odd slices alternate from one release
                       edge, so at most three of these (0, 2, 4) pulse at once.
 kopje_rtc  110        Equivalent at the top's ports. The column register then     ``steer_column_load``, PDR, 7 s;
                       loads in every cycle but holds the same beat whenever a     ``ingress_idle_fields``,
@@ -131,6 +132,8 @@ survivors standing as bench weaknesses      2, 15, 101, 110        none
 survivors with a proof of our own           none                   15, 101, 110
 ==========================================  =====================  =====================
 
-Survivors 2, 6 and 14 rest on arguments, since a proof would need the whole
-slice or the whole top. Survivor 12 is a real change of timing that only a
-latency rule could catch.
+Survivor 14 needs, besides the slice's proof, only that the top gives every
+slice the same reset, which its eight copies of one reset register do, and
+that ``cfg_phase`` is 0 on even slices and 1 on odd ones. Survivors 2 and 6
+rest on arguments, since a proof would need the whole slice. Survivor 12 is a
+real change of timing that only a latency rule could catch.

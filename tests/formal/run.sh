@@ -6,7 +6,7 @@ mkdir -p "$out"
 cd "$(dirname "$0")"
 passed=0
 failed=0
-for run in transpose_read_issue steer_column_load ingress_idle_fields pack_flush_mask:prove pack_flush_mask:cover; do
+for run in transpose_read_issue steer_column_load ingress_idle_fields egress_send_phase pack_flush_mask:prove pack_flush_mask:cover; do
   proof=${run%%:*}
   task=${run#"$proof"}
   task=${task#:}
