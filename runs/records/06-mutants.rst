@@ -61,15 +61,15 @@ again. The survivors are the seven below, with the check's own wording.
     survivor 110 (control): rtl/rtc_tile_steer.sv:391: u_steer1.column_load stuck at 1
 
 We looked for a port difference for each one. None of them has one that a
-test can reach under the interface's rules, so the benches are unchanged. Four
-are settled by proofs of our own in ``tests/formal`` (SymbiYosys, run by
-``tests/formal/run.sh`` and ``make ci``), and a fifth carries the slice's part
-of the argument for survivor 14. Each proof was seen to fail on a bad copy of
-its RTL or its assumptions.
+test can reach under the interface's rules, so the benches are unchanged.
+Survivors 15, 101 and 110 are settled by four proofs of our own in
+``tests/formal`` (SymbiYosys, run by ``tests/formal/run.sh`` and ``make ci``),
+and a fifth proof carries the slice's part of the argument for survivor 14.
+Each proof was seen to fail on a bad copy of its RTL or its assumptions.
 
-=========  =========  ==========================================================  ================================
+=========  =========  ==========================================================  =====================================
 level      survivor   finding                                                     evidence
-=========  =========  ==========================================================  ================================
+=========  =========  ==========================================================  =====================================
 rtc_slice  2          The count is off by 8. It holds back a tile's first write   argument below; 4 descriptors at
                       only at 0, and a tile's words never reach the egress        most in all 12 runs (a probe
                       before its descriptor, so the mutant differs only with      outside the bench)
@@ -83,7 +83,7 @@ rtc_slice  12         The packer queue holds two words, so the coder stalls a   
                       order but move in time (1,278 of 1,675 output lines of
                       the backpressure run). The rate stays at 32.00 cycles a
                       tile, and the interface gives no latency to test.
-rtc_slice  15         Equivalent. The extra mask bit lies just above a flushed    ``pack_flush_mask``, PDR, 160 s;
+rtc_slice  15         Equivalent. The extra mask bit lies just above a flushed    ``pack_flush_mask``, PDR, 3 to 5 min;
                       word's end, where only zeros can be.                        covers reach the changed mask
 rtc_slice  101        Equivalent. Inside a subblock the entry being filled is     ``transpose_read_issue``, PDR,
                       never complete, so the row term adds nothing.               1 s
@@ -96,7 +96,7 @@ kopje_rtc  110        Equivalent at the top's ports. The column register then   
                       loads in every cycle but holds the same beat whenever a     ``ingress_idle_fields``,
                       slice valid is set, and the slice reads data, index, last   k-induction, 20 s
                       and drop only with ``tin_valid``.
-=========  =========  ==========================================================  ================================
+=========  =========  ==========================================================  =====================================
 
 The pack proof assumes what the coder guarantees: the chunk length of its
 formula, deltas and residuals that fit the group's widths (the ingress takes
@@ -104,9 +104,10 @@ the widths from the same values with the same predictor), one raw flag for a
 whole tile, and a first half that ends a tile only when its group is flat.
 Without the last rule it fails, because the eighth field of a first half lands
 just above the chunk's end. With them, a flushed word holds nonzero bits above
-its end only after a last chunk that wrapped, and those start at that chunk's
-start pointer, which would need a chunk of 254 bits or more (a coded chunk has
-199 at most).
+its end only after a last chunk that wrapped, and those begin at that chunk's
+start pointer. The extra bit lies at most two bits above the end, so it could
+reach them only with a chunk of 254 bits or more (a coded chunk has 199 at
+most).
 
 The bound for survivor 2 is an argument, not a proof. Eight waiting
 descriptors would need eight unfinished tiles, the limit of a slice, none of
