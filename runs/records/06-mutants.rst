@@ -117,7 +117,9 @@ tiles, and the other four would have to be past it without a word written. The
 transpose queue and the coder's hold register take four subblocks, one tile,
 and a tile's first word is complete before its last subblock leaves the hold
 register, so that cannot happen. The probe saw at most four descriptors
-waiting, in runs that reach eight unfinished tiles.
+waiting, in runs that reach eight unfinished tiles. We also tried a proof of
+the bound on the whole slice (good tiles only, group widths free, SRAM data
+free), and PDR had not decided it after 40 minutes, so it is not kept.
 
 The bench and coverage checks pass at commit a25903e, where the RTL and the
 benches are as at a6f6214: the slice's 12 runs with 100% of lines and
