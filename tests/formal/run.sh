@@ -1,17 +1,36 @@
 #!/bin/sh
-# Runs the equivalence proofs of surviving mutants with SymbiYosys and ends with a count of passed and failed runs.
+# Runs the equivalence proofs of surviving mutants with SymbiYosys, side by side, and ends with a count of
+# passed and failed runs.
 # Usage, from the repository root: tests/formal/run.sh [output folder]   (default build/formal)
 out=$(realpath -m "${1:-build/formal}")
 mkdir -p "$out"
 cd "$(dirname "$0")"
-passed=0
-failed=0
-for run in transpose_read_issue steer_column_load ingress_idle_fields egress_send_phase pack_flush_mask:prove pack_flush_mask:cover; do
+runs="transpose_read_issue steer_column_load ingress_idle_fields egress_send_phase pack_flush_mask:prove pack_flush_mask:cover"
+
+for run in $runs; do
   proof=${run%%:*}
   task=${run#"$proof"}
   task=${task#:}
   name=$proof${task:+_$task}
-  if timeout 3600 sby -f -d "$out/$name" $proof.sby $task > "$out/$name.log" 2>&1 && grep -q 'DONE (PASS' "$out/$name.log"; then
+  rm -f "$out/$name.verdict"
+  (
+    if timeout 3600 sby -f -d "$out/$name" $proof.sby $task > "$out/$name.log" 2>&1 && grep -q 'DONE (PASS' "$out/$name.log"; then
+      echo pass > "$out/$name.verdict"
+    else
+      echo FAIL > "$out/$name.verdict"
+    fi
+  ) &
+done
+wait
+
+passed=0
+failed=0
+for run in $runs; do
+  proof=${run%%:*}
+  task=${run#"$proof"}
+  task=${task#:}
+  name=$proof${task:+_$task}
+  if [ "$(cat "$out/$name.verdict" 2>/dev/null)" = pass ]; then
     echo "pass  $name"
     passed=$((passed + 1))
   else
