@@ -167,7 +167,7 @@ Findings
        would need 57,344 flops.
      - high
      - An index stays in flight until its record is accepted at the
-       metadata port, and each slice holds at most 16 unfinished tiles,
+       metadata port, and each slice holds at most 8 unfinished tiles,
        with tile-in ready held low at the cap.
      - ``test=same_index`` (records held back, index deep in the tracker,
        8-tile cap)

@@ -203,7 +203,8 @@ because ending it earlier (at coded-out) would let a second write of the index
 go to the other slice, whose record could then overtake the first one's and
 leave a stale sector code in memory (review case S2). Tracking every record that
 can wait in the slices would cost about 57,000 flops, so each slice is limited
-to 16 unfinished tiles, and the steering keeps a 16-entry index FIFO per slice.
+to 8 unfinished tiles, and the steering keeps an 8-entry index tracker per
+slice.
 
 The choice is made in the west strip and held in a choice register before the
 beat crosses to the pair's column, because the choice follows the tracker
