@@ -15,6 +15,13 @@ set block [ord::get_db_block]
 set report_dir $::build_dir/reports/route
 file mkdir $report_dir
 
+# A run can cut routing short from make's command line, which the stage's stamp records
+foreach {name variable} {ROUTE_CONGESTION_ITERATIONS route_congestion_iterations ROUTE_END_ITERATION route_end_iteration} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
+
 # Global route
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
