@@ -292,7 +292,7 @@ Slice
 
 The slice's outline comes from its synthesized area at 54% utilization, where
 utilization counts the scan netlist's standard cells and the three SRAMs over
-the core. It is 138.528 um wide and 133.28 um high (core 136.35 x 130.95 um),
+the core. It is 138.528 um wide and 133.344 um high (core 136.35 x 130.95 um),
 54.4% full at the floorplan. The width is 14 pitches of the top's M7 straps
 less the 12 um channel, so every copy sits on the same M7 grid, and the height
 is an odd number of half M6 pitches, so a mirrored copy keeps its M6 tracks.

@@ -31,7 +31,7 @@ has no routed database, GDS or sign-off run yet. Every open item is listed in
 | pack lanes | 6 to 8 | 8 | top bench |
 | slice cells | plan 27,000; bar 81,000 | 35,870 synthesized | run 11 |
 | top cells | plan 16,000; bar 48,000 | 30,609 synthesized | run 12 |
-| slice utilization at start | 54% | 54.4% (die 138.528 x 133.28 um, core 136.35 x 130.95 um) | run 11 |
+| slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | run 11 |
 | top outline | about twice as wide as tall, channels at most 12 um | die 634.176 x 295.38 um, core 632.016 x 293.22 um, channels 12.0 um | run 12 |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 11 |
 | clock-pin slew at TT | at most 60 ps | slice 36.8 ps at register pins; 66.4 ps at one leaf-buffer input | run 13 |
