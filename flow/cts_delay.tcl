@@ -139,20 +139,25 @@ proc mean_clk_arrival_at {insts corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Every gate is measured before any buffer goes in, since after each insertion the next query times the
+# whole design again (the top's 55 gates took 18 minutes that way in run 16)
 set free_arrival [mean_clk_arrival_at $free $slow_corner]
 if {[llength $gates] > 0 && $free_arrival ne ""} {
-  set delayed_gates 0
+  set delays {}
   foreach entry $gates {
     lassign $entry gate registers
     set gated_arrival [mean_clk_arrival_at $registers $slow_corner]
-    if {$gated_arrival eq ""} {
-      continue
+    if {$gated_arrival ne ""} {
+      set count [expr {min(int(floor(($free_arrival - $gated_arrival) / $cts_delay_step)), $cts_gate_delay_max)}]
+      if {$count > 0} {
+        lappend delays [list $gate $count]
+      }
     }
-    set count [expr {min(int(floor(($free_arrival - $gated_arrival) / $cts_delay_step)), $cts_gate_delay_max)}]
-    if {$count > 0} {
-      insert_pin_delay [$gate findITerm CLK] $cts_delay_buffer $count
-      incr delayed_gates
-    }
+  }
+  set delayed_gates [llength $delays]
+  foreach delay $delays {
+    lassign $delay gate count
+    insert_pin_delay [$gate findITerm CLK] $cts_delay_buffer $count
   }
   utl::info FLW 554 "$delayed_gates of [llength $gates] clock gates behind $::gate_delay_count delay buffers, against the\
     free registers' [format %.1f $free_arrival] ps at [llength $free] registers at $slow_corner."
