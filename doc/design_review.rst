@@ -75,9 +75,10 @@ Findings
      - Each pair is merged at its column into one bus; every cut is
        recounted with metadata and credits.
      - Top global route with no overflow; the cut table in the
-       specification (Floorplan). Run 12's global route overflows
-       (1,180,186), with M2 to M4 over full and horizontal demand across
-       the slice rows above the channel and reserved M6 tracks
+       specification (Floorplan). Run 16's global route (8 congestion
+       iterations, slice M6 lines as top obstructions, column registers at
+       the pin edges) still overflows by 593,774, of which 517,336 is on
+       M6, the only horizontal layer that the top has over the slices
      - failing
    * - R5
      - ``rst_n`` alone after 7 beats of a tile: with no framing, the

@@ -177,3 +177,39 @@ placed instances where the stage is placement.
      - 18,472
      - 55,656
      - `10 <records/10-slice-eco.rst>`_
+   * - 14
+     - 221a44f
+     - kopje_rtc
+     - global route, stopped at its 11th iteration (machine shut down)
+     - -326.6 (after the tree)
+     - -21,960
+     - -101.0 (FF)
+     - --
+     - --
+     - 195,617
+     - 72,204
+     - `11 <records/11-top-first-route.rst>`_
+   * - 15
+     - a6f6214
+     - rtc_slice
+     - ECO and GDS, sign-off FAIL (slew, 5 pins), hold open (9 endpoints)
+     - +26.8
+     - 0
+     - -7.6 (FF)
+     - 0
+     - 0
+     - 18,472
+     - 55,696
+     - `12 <records/12-slice-rebuild-eco-slew.rst>`_
+   * - 16
+     - 043d65d
+     - kopje_rtc
+     - global route (8 iterations) and repair, slice views from its clock tree
+     - -235.9 (global route)
+     - -28,290
+     - -118.5 (FF)
+     - 593,774
+     - --
+     - 195,617
+     - 72,800
+     - `11 <records/11-top-first-route.rst>`_

@@ -1,0 +1,127 @@
+Top: routing capacity over the slices, column registers, first route to GDS
+===========================================================================
+
+Run 14 (``make route LEVEL=kopje_rtc`` at commit 221a44f, 8 threads) was
+stopped at its eleventh global-route iteration when the machine it ran on was
+shut down, and its databases were lost with the machine. The trials below ran
+on copies of run 12's clocked database and of run 14's placement. Runs 15 and
+16 rebuilt both levels from a clean build folder on the replacement machine:
+the slice at commit a6f6214 (run 15) and the top at commit 043d65d (run 16),
+whose first pass is written up at the end.
+
+Why run 12's global route overflowed
+------------------------------------
+
+Every earlier top global route put the buses over the slices on M2 to M4,
+where the slice's abstract closes every track, and left M6 over the slices
+almost unused (8% of its reserved tracks in a three-iteration trial). Taking
+the slice's M6 lines out of the master had changed nothing in session two,
+but that trial was void: ``dbBox_destroy`` on a master's obstruction leaves
+it in place without an error (1,809 before and after).
+
+The global router merges a hardened block's obstructions on one layer into a
+single rectangle, so the slice's 1,804 M6 lines closed M6 over the whole
+slice, reserved tracks included, and with it the tracks above. With a copy of
+the slice's LEF that has no M6 lines, and the same lines placed as the top's
+own routing obstructions, the same database routed as follows (two
+iterations each)::
+
+    slice M6 lines in the LEF      M2 112.97%  M4 62.35%  M6 40.19%  overflow 1,154,164
+    lines as top obstructions      M2  51.65%  M4 52.18%  M6 112.74% overflow   868,269
+
+M6 was then the binding layer. Its reserved tracks hold two or three routing
+cells' worth of capacity per 0.57 um cell, and the router rounds the adjusted
+capacity down, so the 25% (and then 5%) adjustment left one or two. M6 now
+takes no adjustment at the top.
+
+Floorplan changes
+-----------------
+
+- Column registers moved from the channel between the rows into fences 4.92 um
+  wide beside the slices' pin edges (tile-in beside the west pins, coded-out
+  beside the east pins). In the trial the channel between the rows was over
+  full on M2, M4 and M6 along its whole length (105% to 190%), because every
+  bus had to reach it.
+- The strips are sized for 38% utilization instead of 50%: in the trial the
+  west strip's M2 and M3 were at 108%.
+- Die 662.256 x 295.38 um (was 634.176 x 295.38 um), strips west 19.3 um and
+  east 38.7 um.
+
+A three-iteration global route of run 14's placement (ideal clocks, before
+the tree) ended at 671,752 with the strips at 59% to 67% on M2 and M3 and the
+channel between the rows at 102% to 103%. M6 over the slices was used to 43%
+on average, but within 40 um of the channel between the rows, where the pins
+are, its bands ran 10% to 35% over while bands more than 60 um away were
+nearly empty.
+
+Coded-out column register
+-------------------------
+
+Run 12 missed setup by 481.6 ps from the slices' coded-out registers through
+the unregistered merge to the east strip. The merge now loads the valid
+slice's sector into a column register, and the buffer returns a credit when
+the sector enters its port register (commit 289e253). The top bench keeps 128
+bytes a cycle, and the merge's unit bench covers back-pressure.
+
+Clock tree
+----------
+
+After the tree the top's registers sat 711 to 1,212 ps after the clock pin at
+SS (slices' registers 775 to 812 ps), setup missed by 326.6 ps (TNS
+-21,960 ps) and hold repair inserted 11,186 buffers, leaving -101.0 ps at FF.
+The worst paths run from ungated registers of the west strip into clock-gate
+enables. Two causes were found in trials on run 14's placement:
+
+- ``repair_clock_nets -max_wire_length 40`` after the tree, which the slice
+  needs for its clock-pin slew, put 142 buffers on 59 of the top's long tree
+  nets, up to 16 on one branch. With 120 um it put 24, and the registers'
+  spread fell from 796-992 ps (1st to 99th percentile) to 717-868 ps.
+- The tree builder treats the clock gates like the slices, as sinks with an
+  insertion delay, and delays the register tree by about 300 ps to match the
+  slices. Gated registers then run about 100 ps ahead of ungated registers in
+  the same strip (west strip: 716-805 ps against 840-919 ps, with 120 um).
+
+Neither fix is in run 14. Both are in run 16, below.
+
+Run 16: the top from the slice's clock-tree views to GDS
+--------------------------------------------------------
+
+The slice's route stage spends about an hour in hold repair on the global
+route before detailed routing, and its ECO another hour, so the top would not
+have reached GDS within a working session behind them. Run 16 therefore takes
+the slice's views from its clock-tree database (``make route LEVEL=kopje_rtc
+SLICE_VIEWS_FROM=5_1_cts``, 7 threads), while the slice goes on to its ECO in
+parallel. The slice's LEF abstract does not depend on the stage (its
+obstructions are the fixed M6 track pattern and the straps), so only the
+Liberty views are early: their register latency is estimated from placement
+parasitics (319.6 ps at SS). The top's finishing stage takes in the slice's
+ECO layout (``SLICE_GDS_FROM=eco/6_final``), and sign-off reads the slice's
+views written from that layout afterwards. The top is therefore balanced and
+repaired against the early views and judged against the final ones.
+
+Clock gates. Measured after the tree, 55 of the 125 clock gates had their
+registers early against the 1,021 free registers (880.2 ps at SS), and got 72
+delay buffers ahead of their clock pins::
+
+    [INFO FLW-0554] 55 of 125 clock gates behind 72 delay buffers, against the free registers' 880.2 ps at 1021 registers at SS.
+    [INFO FLW-0553] clk_axi tree behind 32 delay buffers: 840.3 ps at 40 crossing registers against clk's 867.3 ps at 39 at SS.
+
+=========================  ====================  ====================
+after the tree (SS)        run 14                run 16
+=========================  ====================  ====================
+setup before repair        --                    -356.3 ps
+setup after repair         -326.6 ps             -204.9 ps
+setup TNS after repair     -21,960 ps            -6,065 ps
+hold at FF after repair    -101.0 ps             -71.9 ps
+hold buffers               11,186                11,354
+instances                  72,204                72,800
+=========================  ====================  ====================
+
+The worst setup path before repair runs from ``rst_n`` to the coded-out
+buffers' ``cout_last`` registers in the east strip (500 ps of port budget and
+about 600 ps of wire from the pin); the worst hold paths run from the tile-in
+ports' ``last`` and ``valid`` inputs to the steering's edge registers, whose
+minimum input delay of 0 meets a clock about 800 ps late. Both are the port
+budgets' and the next pass's work.
+
+<ROUTE_RESULTS>

@@ -10,12 +10,14 @@ placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 
 ![Routed slice](doc/images/rtc_slice_routed.png)
 
-**State: not signed off.** The slice has been routed to GDS, repaired by its
-ECO stage and taken through a full sign-off run in both modes at every corner
-(run 13: FAIL on hold by 1.8 ps at one FF endpoint, slew open on 91 to 138
-pins; IR drop, DRC, LVS, equivalence and gate-level simulation pass). The top is placed and clocked
-with the slice's final views; its global route overflows (finding R4), so it
-has no routed database, GDS or sign-off run yet. Every open item is listed in
+**State: not signed off.** The slice has been rebuilt from a clean build
+folder, routed, repaired by its ECO stage and taken through a full sign-off run
+in both modes at every corner (run 15: FAIL on slew at 5 pins at SS and 1 at
+TT, hold open at 9 FF endpoints by up to 7.6 ps; DRC, LVS, IR drop,
+equivalence and gate-level simulation pass). The top has been placed, clocked
+and globally routed from the slice's clock-tree views (run 16); its global
+route still overflows on M6 over the slices (finding R4), and it has no
+detailed route, GDS or sign-off run yet. Every open item is listed in
 `signoff/pending`, with its figure and cause.
 
 ![Placed top](doc/images/kopje_rtc_place.png)
@@ -24,22 +26,22 @@ has no routed database, GDS or sign-off run yet. Every open item is listed in
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +16.9 ps routed and extracted; top -481.6 ps after the tree, not routed | runs 13, 12 |
-| hold at TT and FF | met | slice +12.8 ps (TT) and -1.8 ps (FF, 1 endpoint) | run 13 |
-| AXI4-Lite clock | 500 MHz | top +640 ps placed | run 12 |
+| core clock, setup at SS | 1.0 GHz | slice +26.8 ps routed and extracted; top -235.9 ps at global route | runs 15, 16 |
+| hold at TT and FF | met | slice +5.8 ps (TT) and -7.6 ps (FF, 9 endpoints); top -118.5 ps (FF) at global route | runs 15, 16 |
+| AXI4-Lite clock | 500 MHz | top +624.6 ps placed | run 16 |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload`, `make ci` |
 | pack lanes | 6 to 8 | 8 | top bench |
-| slice cells | plan 27,000; bar 81,000 | 35,870 synthesized | run 11 |
-| top cells | plan 16,000; bar 48,000 | 30,609 synthesized | run 12 |
-| slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | run 11 |
-| top outline | about twice as wide as tall, channels at most 12 um | die 634.176 x 295.38 um, core 632.016 x 293.22 um, channels 12.0 um | run 12 |
-| slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 11 |
-| clock-pin slew at TT | at most 60 ps | slice 36.8 ps at register pins; 66.4 ps at one leaf-buffer input | run 13 |
-| SLVT share | at most 35% | slice 0.2% | run 13 |
-| static IR drop | 1% slice, 2% top | slice 0.79%; top not measured | run 13 |
-| DRC and LVS | clean | slice clean; top not routed | run 13 |
-| unit R and C before routing | within 5% of extraction | slice: 19 values within 2.1% | runs 11, 13 |
-| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +28.6, +14.7, +0.8, +4.4 ps (placement, tree, global route, final) | run 13 |
+| slice cells | plan 27,000; bar 81,000 | 35,870 synthesized | run 15 |
+| top cells | plan 16,000; bar 48,000 | 35,453 synthesized | run 16 |
+| slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | run 15 |
+| top outline | about twice as wide as tall, channels at most 12 um | die 662.256 x 295.38 um, core 660.096 x 293.22 um, channels 12.0 um | run 16 |
+| slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 15 |
+| clock-pin slew at TT | at most 60 ps | slice 39.2 ps at register pins, 54.2 ps at tree pins | run 15 |
+| SLVT share | at most 35% | slice 0.2% | run 15 |
+| static IR drop | 1% slice, 2% top | slice 0.93%; top not measured | run 15 |
+| DRC and LVS | clean | slice clean; top not detailed-routed | run 15 |
+| unit R and C before routing | within 5% of extraction | slice: 19 values within 3.5% | run 15 |
+| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +28.7, +14.7, +0.8, +4.4 ps (placement, tree, global route, final) | run 15 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 | `make ci` |
 
@@ -66,7 +68,7 @@ figures are recorded in `runs/signoff.csv`.
 
 The project needs the installed tools of its machine: Yosys (with
 `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
-Python 3 and GNU make, the ASAP7 platform of OpenROAD-flow-scripts under
+SymbiYosys (`sby`, for the mutant proofs), Python 3 and GNU make, the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which judges
 every level. Only a run of `signoff` that ends in SIGNOFF PASS signs a level
 off.
@@ -87,7 +89,14 @@ Each stage of the flow is a make target that reruns when the content of its
 inputs changes: `make synth|floorplan|pdn|place|cts|route|finish|eco
 LEVEL=rtc_slice` (or `kopje_rtc`), `make slice-final`, `make slice-views
 SLICE_VIEWS_FROM=6_final`, `make top-final SLICE_VIEWS_FROM=6_final`. Results
-go to `build/`, which is not kept in git.
+go to `build/`, which is not kept in git. The top can start from the slice's
+clock-tree views (`SLICE_VIEWS_FROM=5_1_cts`) with its GDS taken from the
+slice's final layout (`SLICE_GDS_FROM=eco/6_final`), and
+`ROUTE_CONGESTION_ITERATIONS` and `ROUTE_END_ITERATION` on the command line cut
+a run's global and detailed routing short. Run 16 was made with
+
+    make route LEVEL=kopje_rtc SLICE_VIEWS_FROM=5_1_cts THREADS=7 \
+      ROUTE_CONGESTION_ITERATIONS=8 ROUTE_END_ITERATION=8
 
 `make signoff` builds both levels from a clean checkout to GDS, then runs the
 sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
