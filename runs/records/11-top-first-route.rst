@@ -124,4 +124,25 @@ ports' ``last`` and ``valid`` inputs to the steering's edge registers, whose
 minimum input delay of 0 meets a clock about 800 ps late. Both are the port
 budgets' and the next pass's work.
 
-<ROUTE_RESULTS>
+Global route. The first attempt at 30 congestion iterations slowed from about
+1.5 to 10 minutes an iteration after the eleventh and was stopped at the
+fourteenth. The route stage now takes ``ROUTE_CONGESTION_ITERATIONS`` and
+``ROUTE_END_ITERATION`` from make's command line, and run 16 routed with 8 of
+each (global route 24 minutes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              890546        415428           46.65%             6 /  1 / 37837
+    M3             1422442        556586           39.13%             1 /  9 / 1814
+    M4             1278208        519032           40.61%             8 /  1 / 31858
+    M5             1163075        355518           30.57%             1 /  7 / 1867
+    M6             1279481        882605           68.98%            10 /  1 / 517336
+    M7             3214672        483333           15.04%             2 /  4 / 3062
+    Total          9248424       3212502           34.74%            28 / 23 / 593774
+
+M6 now carries 87% of the overflow. Over the slices it is the top's only
+horizontal layer, on one track in three, so the buses that cross the slice
+rows from the strips to the column registers exceed it. M7 is 15% used. Timing on the global
+route, before its repair: setup -235.9 ps at SS (TNS -28,290 ps), hold
+-118.5 ps at FF.
+
+<DETAILED_ROUTE>
