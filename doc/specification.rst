@@ -263,6 +263,11 @@ register pair the two insertions (without the pin window) differ by at most
 The top's clock tree balances each slice by the latency from its clock pin to
 its registers, which the slice's timing view gives as its clock tree path, so
 the slices' registers and the top's are clocked together.
+The tree builder treats the top's clock gates as sinks with an insertion delay
+of their own and clocks their registers early, so each gate whose registers
+run at least one delay step (30 ps at SS) ahead of the ungated registers gets
+up to five buffers ahead of its clock pin. In run 16 that was 55 of the 125
+gates, with 72 buffers.
 
 Each reset is registered in its own domain before use, but the port ready and
 valid registers are cleared at the first edge that samples the reset pin low,

@@ -83,8 +83,8 @@ enables. Two causes were found in trials on run 14's placement:
 
 Neither fix is in run 14. Both are in run 16, below.
 
-Run 16: the top from the slice's clock-tree views to GDS
---------------------------------------------------------
+Run 16: the top from the slice's clock-tree views
+-------------------------------------------------
 
 The slice's route stage spends about an hour in hold repair on the global
 route before detailed routing, and its ECO another hour, so the top would not
@@ -144,5 +144,39 @@ horizontal layer, on one track in three, so the buses that cross the slice
 rows from the strips to the column registers exceed it. M7 is 15% used. Timing on the global
 route, before its repair: setup -235.9 ps at SS (TNS -28,290 ps), hold
 -118.5 ps at FF.
+
+Causes of the timing misses after the tree
+------------------------------------------
+
+The setup and hold violators of run 16's clocked database were sorted by cause
+with OpenSTA on a copy (estimated parasitics, SDC read afresh: setup -201.5 ps
+at SS on 144 endpoints, hold -69.3 ps at FF on 87). Port paths share only the
+clock pin and the first buffer with the register that the port budgets count
+from, so the 5% derates on two trees of about 800 ps cost about 100 ps of
+setup at SS and 65 ps of hold at FF on every port path. The west strip's
+ungated control registers sit 41 to 109 ps after that register at SS
+(u_steer1's trackers 152 to 180 ps), which breaks hold from the tile-in
+``valid`` and ``last`` inputs, and the hold buffers that the repair put there
+are now the largest item on most setup misses.
+
+======================================================  =====  ==========  ==========================================
+group (setup at SS)                                     count  worst (ps)  fix it calls for
+======================================================  =====  ==========  ==========================================
+tile-in valid and last to the steering's control        36     -201.5      clock balance in the west strip, then
+                                                                           the tin_ready logic (no stage allowed)
+tile-in data and address to the edge registers          63     -24.0       one hold buffer fewer a bit (FF hold
+                                                                           +48 to +58 ps)
+rst_n to the east strip's port valid and last           11     -129.6      clock those registers at the mean and a
+                                                                           faster route for rst_n (631 um)
+u_slice6 to scan_out[0]                                 1      -127.4      end chain 0 near its pin
+edge address compare to the tracker entries' gates      30     -69.9       register the tracker push (RTL, no
+                                                                           change at the ports)
+compare to u_steer0's tracker valid                     3      -15.0       the same stage
+======================================================  =====  ==========  ==========================================
+
+Hold at FF splits into the tile-in control (30 endpoints, -69.3 ps), u_steer1's
+trackers on a branch 70 to 80 ps behind the other steering units (19, -29.6
+ps), scan shift into those trackers (33, -25.2 ps), and five others. These
+figures come from reading the paths; none of the fixes has been run.
 
 <DETAILED_ROUTE>
