@@ -179,4 +179,16 @@ trackers on a branch 70 to 80 ps behind the other steering units (19, -29.6
 ps), scan shift into those trackers (33, -25.2 ps), and five others. These
 figures come from reading the paths; none of the fixes has been run.
 
-<DETAILED_ROUTE>
+Repair and detailed route
+-------------------------
+
+The route stage's setup repair on the global route took about 45 minutes and
+brought setup at SS from -235.9 to -54.5 ps (34 endpoints, TNS -910 ps, worst
+at a clock gate's enable in u_cout_fifo2), removing 323 buffers and resizing
+906 cells. Its hold repair then found 8,253 endpoints under the 20 ps margin
+(worst -150.3 ps)::
+
+    final |     323 |     906 |       62 |      0 |    22 |    -0.0% |  -54.517 |   -67529.7 |     -910.3 |     34 | u_cout_fifo2.g_entry\[4\].u_entry_gate.u_icg/ENA
+    [INFO RSZ-0046] Found 8253 endpoints with hold violations. That repair was still running when the session ended, about an
+hour later, so run 16 has no detailed route, GDS or sign-off run. The top's
+sign-off items stay open in the pending list with the global route's figures.
