@@ -43,4 +43,20 @@ again, clock nets included, so the gated branches' arrivals move after the
 repair. Routing the clock nets before the repair has not been tried. The
 pending rows for slew at FF were removed, since nothing fails under them.
 
+Both misses were traced afterwards on copies of the two layouts. The route
+stage's global route had sent the leaf clock net ``clknet_leaf_7_clk``, which
+feeds the clock gates of word entries 2 and 3, round the egress SRAM (164.6 um,
+52.9 ps from its buffer to entry 2's gate output at FF). The ECO repaired hold
+against that late clock, and its reroute then took the net the short way (40.4
+um, 16.4 ps), so entry 2 was clocked 36 ps earlier and its unbuffered scan
+paths into entries 0 and 1 failed. The slew pins sit on two nets that the
+ECO's own global route sent round the egress and transpose SRAMs (``_11499_``
+from 64.5 to 172.9 um, 117 to 398.7 ps at SS), after its repair had run. Both
+congestion reports show vertical overflow at the egress SRAM's lower-left
+corner. An ECO variant that kept the clock nets' wires failed in detailed
+routing (DRT-0206, broken connectivity on 104 nets, 97 of them the kept clock
+nets), so it is not in the flow. A second repair on the ECO's own global route,
+as the route stage does, and a routing blockage beside the SRAM are the next
+steps; neither has been run through routing.
+
 The slice's sign-off figures in ``runs/signoff.csv`` are this run's.
