@@ -191,6 +191,6 @@ at a clock gate's enable in u_cout_fifo2), removing 323 buffers and resizing
     final |     323 |     906 |       62 |      0 |    22 |    -0.0% |  -54.517 |   -67529.7 |     -910.3 |     34 | u_cout_fifo2.g_entry\[4\].u_entry_gate.u_icg/ENA
     [INFO RSZ-0046] Found 8253 endpoints with hold violations.
 
-That repair was still running when the session ended, about an hour later, so
-run 16 has no detailed route, GDS or sign-off run. The top's
+That repair had run for more than an hour without ending when the session's
+work was handed in, so run 16 has no detailed route, GDS or sign-off run. The top's
 sign-off items stay open in the pending list with the global route's figures.
