@@ -91,10 +91,13 @@ build/%/5_1_cts.odb: build/%/.cts.md5
 	$(call openroad,$*,flow/cts.tcl,5_1_cts)
 
 # Global and detailed route
-# ROUTE_CONGESTION_ITERATIONS and ROUTE_END_ITERATION, when given, stand in for the level's settings
+# ROUTE_CONGESTION_ITERATIONS, ROUTE_END_ITERATION and ROUTE_HOLD_MARGIN, when given, stand in for the
+# level's settings
 ROUTE_CONGESTION_ITERATIONS ?=
 ROUTE_END_ITERATION ?=
-route_limits = $(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION),--text "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION)")
+ROUTE_HOLD_MARGIN ?=
+route_limits = $(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN),--text \
+  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN)")
 
 build/%/.route.md5: build/%/5_1_cts.odb FORCE
 	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
@@ -102,7 +105,7 @@ build/%/.route.md5: build/%/5_1_cts.odb FORCE
 
 build/%/5_2_route.odb: build/%/.route.md5
 	ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	  $(call openroad,$*,flow/route.tcl,5_2_route)
+	  ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $(call openroad,$*,flow/route.tcl,5_2_route)
 
 # Fill, extraction, final timing, hand-off files and GDS
 # The top's GDS takes in the slice's GDS, by default from the stage that its views come from. With views
