@@ -92,12 +92,13 @@ build/%/5_1_cts.odb: build/%/.cts.md5
 
 # Global and detailed route
 # ROUTE_CONGESTION_ITERATIONS, ROUTE_END_ITERATION and ROUTE_HOLD_MARGIN, when given, stand in for the
-# level's settings
+# level's settings, and ROUTE_REPAIR=0 skips the repair on the global route
 ROUTE_CONGESTION_ITERATIONS ?=
 ROUTE_END_ITERATION ?=
 ROUTE_HOLD_MARGIN ?=
-route_limits = $(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN),--text \
-  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN)")
+ROUTE_REPAIR ?=
+route_limits = $(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN)$(ROUTE_REPAIR),--text \
+  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN) repair=$(ROUTE_REPAIR)")
 
 build/%/.route.md5: build/%/5_1_cts.odb FORCE
 	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
@@ -105,7 +106,7 @@ build/%/.route.md5: build/%/5_1_cts.odb FORCE
 
 build/%/5_2_route.odb: build/%/.route.md5
 	ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	  ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $(call openroad,$*,flow/route.tcl,5_2_route)
+	  ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_REPAIR=$(ROUTE_REPAIR) $(call openroad,$*,flow/route.tcl,5_2_route)
 
 # Fill, extraction, final timing, hand-off files and GDS
 # The top's GDS takes in the slice's GDS, by default from the stage that its views come from. With views

@@ -114,15 +114,21 @@ global_route {*}$grt_args
 estimate_parasitics -global_routing
 write_stage_reports route_global {slow fast}
 
-# Repair on global-route parasitics, hold with scan_en free as in the tree stage
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $route_hold_margin
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# Repair on global-route parasitics, hold with scan_en free as in the tree stage. ROUTE_REPAIR=0 on
+# make's command line skips it: every buffer that the resizer puts in here reroutes its nets at once,
+# and each such reroute walks all overflowing routing cells, so with the top's 22,035 of overflow the
+# first pass of repair_design had not ended after 40 minutes (run 17).
+set route_repair [expr {!([info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0")}]
+if {$route_repair} {
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $route_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+}
 
 # Estimated parasitics as the router left them, kept for the correlation against extraction
 estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
