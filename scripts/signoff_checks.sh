@@ -43,11 +43,14 @@ check scan_shift_kopje_rtc python3 scripts/scan_shift_sim.py --netlist $top/6_fi
   --jobs "$threads" --out $out/scan_kopje_rtc
 check four_state python3 scripts/four_state_sim.py --slice-netlist $slice/6_final.v --out $out/four_state
 
-# Flat timing across the hierarchy, every mode and corner
+# Flat timing across the hierarchy, every mode and corner. Its six sessions run three at a time, because each
+# holds about 6 GB with the eight slice extractions and gains little from more threads (on the top's clock-tree
+# database a session took 6.5 minutes on three threads and 7.9 on one).
+flat_jobs=$(( threads < 3 ? threads : 3 ))
 check flat_timing python3 scripts/flat_timing.py --top kopje_rtc \
   --netlist $top/6_final.v --netlist $slice/6_final.v --spef "$top_spef" \
   --instances u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7 \
-  --block-spef "$slice_spef" \
+  --block-spef "$slice_spef" --jobs "$flat_jobs" --threads "$threads" \
   --sdc func=sdc/kopje_rtc.func.sdc --sdc shift=sdc/kopje_rtc.shift.sdc --out $out/flat_timing
 
 # Clock insertion and skew at port and crossing registers, and clock-network slew
