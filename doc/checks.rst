@@ -33,7 +33,12 @@ four-state reset         ``scripts/four_state_sim.py`` with ``tb/four_state``. I
 flat timing              ``scripts/flat_timing.py``. OpenSTA reads the top's and the slice's
                          final netlists, the top's extraction and each slice copy's
                          extraction at its instance, and times every mode at every corner.
-                         It fails on negative slack and on a driven net without parasitics.
+                         The port budgets count from the top's own registers, as in the
+                         top's sign-off timing, so the slices' registers are held out while
+                         the SDC measures the tree. The slices' extractions are read last,
+                         since a net that crosses a slice's edge keeps its part inside the
+                         slice only then. It fails on negative slack and on a driven net
+                         without parasitics, wholly or in part.
 clock skew               ``scripts/clock_skew.tcl``. Tree insertion at the registers on port
                          paths and at the register pairs that cross between ``clk`` and
                          ``clk_axi``, at every corner. Port registers are reported only,
@@ -68,10 +73,13 @@ bump array               ``scripts/bump_sources.tcl`` writes the IR feed points 
 Each check was seen to fail on a bad input: the scan shift on a netlist with
 one scan input moved past a flop and on a chain file one flop short; the
 four-state run on RTL copies that drop the reset of ``bvalid_q`` and
-``prefetch_valid``; flat timing on a slice extraction with 50 nets removed; the
+``prefetch_valid``; flat timing on a slice extraction with 50 nets removed and
+with the top's extraction read again after the slices'; the
 skew check with a crossing limit below the measured skew; the slew check on the
 slice of an earlier run (62.4 ps at five leaf-buffer inputs); the cell mix with
 the final database given as the floorplan; the RC check with one layer's C
 raised by 10%; the stage margins on a final extraction cut to 30,000 nets.
 These runs used the slice of an earlier flow run and a top written from its
-placed database.
+placed database. Both flat-timing runs were repeated on the top's clock-tree
+database with estimated parasitics, and failed there on 398 and 4,124
+partly or wholly unannotated drivers.

@@ -108,6 +108,7 @@ def main():
     lines += ["", f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'viol':>6} "
               f"{'hold WNS':>10} {'hold TNS':>11} {'viol':>6} {'unannotated':>11} {'run s':>6}"]
     crossings = []
+    budgets = []
     for mode, corner, code, seconds, rows in results:
         session = f"{mode} {corner}"
         log = folder / f"{mode}_{corner}.log"
@@ -127,7 +128,8 @@ def main():
                 misses.append(f"{session}: {check} WNS {ps(figures[0])} ps, {figures[2]} endpoints")
         for scope, count in unannotated.items():
             if count:
-                misses.append(f"{session}: {count} nets without parasitics in {scope}")
+                misses.append(f"{session}: {count} driven nets without parasitics, wholly or in part, in {scope}")
+        budgets.append((mode, corner, {row[1]: float(row[2]) for row in rows if row[0] == "budget"}))
         for row in rows:
             if row[0] != "crossing":
                 continue
@@ -136,6 +138,14 @@ def main():
                 misses.append(f"{session}: no {check} path {way} through {instance}")
                 continue
             crossings.append((mode, corner, check, float(row[4]), instance, way, row[5], row[6]))
+
+    clocks = sorted({clock for _, _, means in budgets for clock in means})
+    if clocks:
+        lines += ["", "Mean clock arrival at the top's own registers, which the port budgets count from",
+                  f"{'mode':6} {'corner':6} " + " ".join(f"{clock:>10}" for clock in clocks)]
+        for mode, corner, means in budgets:
+            lines.append(f"{mode:6} {corner:6} " + " ".join(f"{ps(means[clock]) if clock in means else '-':>10}"
+                                                           for clock in clocks))
 
     if crossings:
         lines += ["", "Worst slack across a block boundary, with its block",
