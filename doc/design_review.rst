@@ -75,10 +75,11 @@ Findings
      - Each pair is merged at its column into one bus; every cut is
        recounted with metadata and credits.
      - Top global route with no overflow; the cut table in the
-       specification (Floorplan). Run 16's global route (8 congestion
-       iterations, slice M6 lines as top obstructions, column registers at
-       the pin edges) still overflows by 593,774, of which 517,336 is on
-       M6, the only horizontal layer that the top has over the slices
+       specification (Floorplan). Run 16's global route overflowed by
+       593,774 because the router gave M6 no capacity over the slices. With
+       the reserved tracks counted (3 a routing cell), run 17's global route
+       (10 congestion iterations) still overflows by 22,035, of which 14,040
+       is on M6 in the band round the channel between the rows
      - failing
    * - R5
      - ``rst_n`` alone after 7 beats of a tile: with no framing, the

@@ -351,7 +351,12 @@ The global router merges a hardened block's obstructions on one layer into a
 single rectangle, so the slice's M6 lines would close M6 over the whole slice,
 reserved tracks included. The top therefore reads a copy of the slice's LEF
 without its M6 lines and places the same lines as routing obstructions of its
-own. The detailed router and sign-off see the same shapes either way.
+own. The detailed router and sign-off see the same shapes either way. The
+global router does not: with those lines as obstructions it gave M6 no
+capacity at all over the slices. The route stage therefore takes the lines out
+for global routing and sets M6's capacity over each slice to the free tracks
+that one routing cell of 0.57 um holds (2.7 of its 8.9 tracks, rounded to 3), and it
+puts the lines back before detailed routing.
 
 The top's grid has M7 straps of 0.544 um on a 10.752 um pitch, joined to the
 slices' M6 pins by via arrays, and M8 and M9 straps of 1.6 um on 21.6 um and

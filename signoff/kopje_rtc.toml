@@ -1,5 +1,7 @@
 include = ["signoff/kopje_rtc.limits.toml", "signoff/kopje_rtc.bumps.toml"]
 design = "design.json"
+# The top holds eight slices flat in its GDS and netlist, so every tool gets four times its time-out
+patience = 4
 related_clocks = [["clk", "clk_axi"]]
 
 [files]

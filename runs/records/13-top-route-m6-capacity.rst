@@ -1,0 +1,84 @@
+Top: M6 capacity over the slices in global routing, and the first top layout
+=============================================================================
+
+Run 17 takes the top from run 16's placement (unchanged, since the floorplan
+database came out identical) through a new clock tree, routing and finishing,
+against the slice's views written from its final layout after the ECO (run
+15). Commands, 8 threads::
+
+    make slice-views SLICE_VIEWS_FROM=eco/6_final slice_views_source=
+    make cts LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final slice_views_source=
+    make route LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final slice_views_source= \
+      ROUTE_CONGESTION_ITERATIONS=10 ROUTE_END_ITERATION=16 ROUTE_HOLD_MARGIN=10
+
+``slice_views_source=`` keeps make from rebuilding the slice, whose route stamp
+changed with the route script after run 15. The views' register latency at SS
+is 312.9 ps (319.6 ps from the slice's clock-tree database in run 16).
+
+Clock tree
+----------
+
+The clock gates are now measured together before any delay buffer goes in
+(commit 4c70373), which put 27 buffers ahead of 23 of the 125 gates, where run
+16's gate-by-gate pass put 72 ahead of 55::
+
+    [INFO FLW-0554] 23 of 125 clock gates behind 27 delay buffers, against the free registers' 858.3 ps at 1021 registers at SS.
+    [INFO FLW-0553] clk_axi tree behind 31 delay buffers: 816.3 ps at 40 crossing registers against clk's 845.3 ps at 39 at SS.
+
+=========================  ====================  ====================
+after the tree             run 16                run 17
+=========================  ====================  ====================
+setup at SS after repair   -204.9 ps             -158.1 ps
+setup TNS after repair     -6,065 ps             -5,385.9 ps
+hold at FF after repair    -71.9 ps              -47.0 ps
+hold buffers               11,354                10,470
+instances                  72,800                71,861
+stage time                 about 60 minutes      19 minutes
+=========================  ====================  ====================
+
+No M6 capacity over the slices
+------------------------------
+
+Run 16's congestion report gave every routing cell over the slices a
+horizontal capacity of 0 (9,341 overflowing cells, each with ``capacity:0``).
+With the slice's M6 lines placed as the top's routing obstructions, the global
+router closed the reserved tracks between them as well. A probe of its
+resource report without any M6 obstruction showed a second effect: M6 over the
+slices keeps only about 4 of a cell's 8 or 9 tracks before any adjustment,
+because the router halves a transition layer wherever the layer below (M5,
+closed by the slice's abstract) is obstructed.
+
+The route stage now takes the M6 lines out for global routing, sets each
+slice's M6 capacity to the free tracks a routing cell holds, and puts the lines
+back before detailed routing::
+
+    [INFO FLW-0582] u_slice0: 631 of 2084 M6 tracks free, 3 a routing cell, adjustment 0.125.
+
+Trials of the global route alone on run 16's clocked database (the same
+placement, 4 threads):
+
+=====================================  ==========  ========  ==========  ===========
+M6 over the slices                     iterations  overflow  of it, M6   setup (SS)
+=====================================  ==========  ========  ==========  ===========
+lines as obstructions (run 16)         8           593,774   517,336     -235.9 ps
+1 track a cell (adjustment 0.697)      3           336,278   298,431     -195.9 ps
+3 tracks a cell (adjustment 0.125)     3           56,845    41,291      -188.3 ps
+3 tracks a cell                        15          18,261    11,904      -562.2 ps
+=====================================  ==========  ========  ==========  ===========
+
+The remaining overflow lies in the 150 um band round the channel between the
+rows, where both rows have their pins. The fifteen iterations cleared most of
+it by sending buses over the far halves of the slices, which lengthened the
+wiring from 1.94 to 2.33 m and cost 370 ps of setup. The same happened in run
+17's first route attempt (15 iterations: overflow 18,215, setup -534.8 ps,
+TNS -83,698 ps), whose repair then ran for over half an hour in
+``repair_design`` without a report line and was stopped.
+
+Timing-critical nets first
+--------------------------
+
+The router had no slack information: ``-critical_nets_percentage`` is 0 by
+default. With the worst 10% of the nets by slack kept on short routes, 8
+iterations on run 17's clocked database gave an overflow of 37,432 (M6 25,939),
+2.02 m of wiring and setup of -157.4 ps (TNS -8,513 ps). The route stage now
+passes 10%.
