@@ -65,15 +65,6 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
-set after [net_pins]
-set changed 0
-dict for {name items} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $items} {
-    incr changed
-  }
-}
-utl::info FLW 571 "ECO changed $changed nets."
-
 # Every signal net is routed again. An incremental route of the changed nets alone stopped with a
 # segmentation fault after a connectivity break on a net that the repair had not touched (tin_addr[11]).
 foreach net [$block getNets] {
@@ -85,6 +76,35 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+write_stage_reports eco_global {slow fast}
+
+# Second repair on the new global route, as in the route stage. The reroute can send nets round the
+# SRAMs, clock leaves among them, after the first repair has run (run 15: _11499_ and clknet_leaf_7_clk).
+repair_design -slew_margin 25
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+# The global route can take a net over the egress SRAM's top edge, and a repair buffer placed on that
+# route lies in the macro's halo, 29 um from the nearest free site, past the default window of 27 um
+# (DPL-0036 on wire21573). The window is therefore wider than the SRAM.
+detailed_placement -max_displacement {50 50}
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+set after [net_pins]
+set changed 0
+dict for {name items} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+    incr changed
+  }
+}
+utl::info FLW 571 "ECO changed $changed nets."
+
+estimate_parasitics -global_routing
+write_stage_reports eco_repair {slow fast}
 
 set drc_report $report_dir/drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
