@@ -52,6 +52,31 @@ proc net_pins {} {
   return $pins
 }
 
+# Legalization with the row under each SRAM kept free. The macro grids stop the core's M5 straps at
+# each SRAM's halo, so the VSS rail on the halo's lower edge has no via over the SRAM's width and is fed
+# along M1 from up to 38 um away. Cells in the row below dropped that rail by 0.93% (run 15) and 1.30%
+# (run 17) of the supply at the egress SRAM's corner, against the 1% limit. The blockages are removed
+# before the check, which would count the row's tap cells as placed outside a row.
+proc legalize {args} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      set edge [expr {[$box yMin] - $halo}]
+      lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {$edge - $row_height}] \
+        [expr {[$box xMax] + $halo}] $edge]
+    }
+  }
+  detailed_placement {*}$args
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement
+}
+
 # Repair, hold with scan_en free as in the earlier stages
 set before [net_pins]
 remove_fillers
@@ -62,8 +87,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement
+legalize
 
 # Every signal net is routed again. An incremental route of the changed nets alone stopped with a
 # segmentation fault after a connectivity break on a net that the repair had not touched (tin_addr[11]).
@@ -90,8 +114,7 @@ global_route -start_incremental
 # The global route can take a net over the egress SRAM's top edge, and a repair buffer placed on that
 # route lies in the macro's halo, 29 um from the nearest free site, past the default window of 27 um
 # (DPL-0036 on wire21573). The window is therefore wider than the SRAM.
-detailed_placement -max_displacement {50 50}
-check_placement
+legalize -max_displacement {50 50}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 set after [net_pins]
