@@ -1,4 +1,4 @@
-# ECO on the final database: repair on extracted parasitics, then an incremental route into build/<level>/eco/
+# ECO on the final database: repair on extracted parasitics, a new route with a second repair on its global route, into build/<level>/eco/
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::flow_dir settings $::level.tcl]
 source [file join $::flow_dir report.tcl]
