@@ -55,7 +55,7 @@ proc net_pins {} {
 # Legalization with the row under each SRAM kept free. The macro grids stop the core's M5 straps at
 # each SRAM's halo, so the VSS rail on the halo's lower edge has no via over the SRAM's width and is fed
 # along M1 from up to 38 um away. Cells in the row below dropped that rail by 0.93% (run 15) and 1.30%
-# (run 17) of the supply at the egress SRAM's corner, against the 1% limit. The blockages are removed
+# (run 18) of the supply at the egress SRAM's corner, against the 1% limit. The blockages are removed
 # before the check, which would count the row's tap cells as placed outside a row.
 proc legalize {args} {
   set block [ord::get_db_block]
