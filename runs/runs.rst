@@ -213,3 +213,27 @@ placed instances where the stage is placement.
      - 195,617
      - 72,800
      - `11 <records/11-top-first-route.rst>`_
+   * - 18
+     - c52573c
+     - rtc_slice
+     - ECO with a second repair on its own global route, GDS, sign-off FAIL (IR 1.30% VSS)
+     - +21.5
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 18,472
+     - --
+     - `14 <records/14-slice-eco-second-repair.rst>`_
+   * - 19
+     - 14cc267
+     - rtc_slice
+     - ECO with the row under each SRAM kept free, GDS, SIGNOFF PASS
+     - +20.2
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 18,472
+     - 58,298
+     - `14 <records/14-slice-eco-second-repair.rst>`_

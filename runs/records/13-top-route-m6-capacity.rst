@@ -82,3 +82,32 @@ default. With the worst 10% of the nets by slack kept on short routes, 8
 iterations on run 17's clocked database gave an overflow of 37,432 (M6 25,939),
 2.02 m of wiring and setup of -157.4 ps (TNS -8,513 ps). The route stage now
 passes 10%.
+
+No repair on the global route
+-----------------------------
+
+The route stage's repair on the global route did not get through its first
+pass at the top. Stack samples of the stalled process showed why: every
+repeater that ``repair_design`` inserts makes the resizer reroute the changed
+nets at once (``GlobalRouter::updateDirtyRoutes``), and each of those reroutes
+walks every overflowing routing cell (``FastRouteCore::check2DEdgesUsage``).
+With 22,035 of overflow that stalled the stage for over 40 minutes twice. The
+route stage now skips that repair when make is given ``ROUTE_REPAIR=0``, and run
+17 leaves the top's timing as the tree stage repaired it. On the global route
+(10 iterations, 10% of the nets critical) setup is -271.2 ps at SS (TNS
+-12,722 ps) and hold -136.2 ps at FF (TNS -7,120 ps).
+
+Detailed routing
+----------------
+
+With the end at 16 iterations, detailed routing took about 25 minutes an
+iteration on 8 threads and stalled near 30,000 violations::
+
+    [INFO DRT-0199]   Number of violations = 85722.     (first pass)
+    [INFO DRT-0199]   Number of violations = 31454.     (1st optimization iteration)
+        Completing 90% with 29621 violations.           (2nd optimization iteration)
+
+At that rate the run would not have reached GDS and sign-off within the
+session, so it was stopped, and run 17 routes with ``ROUTE_END_ITERATION=2``
+on 12 threads. The route is then far from clean, and sign-off's routing, drc
+and lvs checks judge what it leaves.
