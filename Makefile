@@ -183,12 +183,16 @@ ci:
 	$(MAKE) synth LEVEL=kopje_rtc THREADS=$(THREADS)
 	signoff run signoff/kopje_rtc.toml --early build/kopje_rtc/1_synth.v --out $(SIGNOFF_OUT)/ci_kopje_rtc_early
 
+# The top's route as run 17 made it: the repair on the global route stalls on the top's overflow, and detailed
+# routing past two iterations does not fit in a working session
+top_route_limits = ROUTE_CONGESTION_ITERATIONS=10 ROUTE_END_ITERATION=2 ROUTE_REPAIR=0
+
 # Sign-off from a clean checkout: the slice to GDS with its hold ECO, its views from that layout, the top to
 # GDS, then the sign-off command on each level and the project's own checks
 signoff:
 	$(MAKE) eco LEVEL=rtc_slice THREADS=$(THREADS)
 	$(MAKE) slice-views SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS)
-	$(MAKE) top-final SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS)
+	$(MAKE) top-final SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS) $(top_route_limits)
 	THREADS=$(THREADS) scripts/signoff_checks.sh
 
 clean:

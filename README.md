@@ -10,15 +10,15 @@ placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 
 ![Routed slice](doc/images/rtc_slice_routed.png)
 
-**State: not signed off.** The slice has been rebuilt from a clean build
-folder, routed, repaired by its ECO stage and taken through a full sign-off run
-in both modes at every corner (run 15: FAIL on slew at 5 pins at SS and 1 at
-TT, hold open at 9 FF endpoints by up to 7.6 ps; DRC, LVS, IR drop,
-equivalence and gate-level simulation pass). The top has been placed, clocked
-and globally routed from the slice's clock-tree views (run 16); its global
-route still overflows on M6 over the slices (finding R4), and it has no
-detailed route, GDS or sign-off run yet. Every open item is listed in
-`signoff/pending`, with its figure and cause.
+**State: not signed off.** The slice signs off: its ECO stage, with a second
+repair on its own global route, gives SIGNOFF PASS in both modes at every
+corner (run 19), and the project's own checks pass on it except the placement
+stage margin (+29.2 ps against 25). The top has been clocked and routed from
+the slice's final views (run 17). Its global route now sees the free M6 tracks
+over the slices (overflow 22,035, down from 593,774) but still overflows in
+the band round the channel between the rows (finding R4), and its detailed
+route was cut to two iterations to reach GDS and sign-off within a session.
+Every open item is listed in `signoff/pending`, with its figure and cause.
 
 ![Placed top](doc/images/kopje_rtc_place.png)
 
@@ -26,8 +26,8 @@ detailed route, GDS or sign-off run yet. Every open item is listed in
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +26.8 ps routed and extracted; top -235.9 ps at global route | runs 15, 16 |
-| hold at TT and FF | met | slice +5.8 ps (TT) and -7.6 ps (FF, 9 endpoints); top -118.5 ps (FF) at global route | runs 15, 16 |
+| core clock, setup at SS | 1.0 GHz | slice +20.2 ps routed and extracted; top -271.2 ps at global route | runs 19, 17 |
+| hold at TT and FF | met | slice +20.6 ps (TT) and +11.0 ps (FF); top -136.2 ps (FF) at global route | runs 19, 17 |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | run 16 |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload`, `make ci` |
 | pack lanes | 6 to 8 | 8 | top bench |
@@ -36,18 +36,18 @@ detailed route, GDS or sign-off run yet. Every open item is listed in
 | slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | run 15 |
 | top outline | about twice as wide as tall, channels at most 12 um | die 662.256 x 295.38 um, core 660.096 x 293.22 um, channels 12.0 um | run 16 |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 15 |
-| clock-pin slew at TT | at most 60 ps | slice 39.2 ps at register pins, 54.2 ps at tree pins | run 15 |
-| SLVT share | at most 35% | slice 0.2% | run 15 |
-| static IR drop | 1% slice, 2% top | slice 0.93%; top not measured | run 15 |
-| DRC and LVS | clean | slice clean; top not detailed-routed | run 15 |
-| unit R and C before routing | within 5% of extraction | slice: 19 values within 3.5% | run 15 |
-| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +28.7, +14.7, +0.8, +4.4 ps (placement, tree, global route, final) | run 15 |
+| clock-pin slew at TT | at most 60 ps | slice 39.0 ps at register pins (sign-off); own check of every tree pin passes | run 19 |
+| SLVT share | at most 35% | slice 0.2% | run 19 |
+| static IR drop | 1% slice, 2% top | slice 0.71% (VDD); top not measured | run 19 |
+| DRC and LVS | clean | slice clean; top not yet through sign-off | run 19 |
+| unit R and C before routing | within 5% of extraction | slice: 19 values within 3.6% | run 19 |
+| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +29.2, +15.3, +1.4, +5.0 ps (placement, tree, global route, final) | run 19 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 | `make ci` |
 
 Figures marked by run come from `runs/runs.rst`. Timing rests on the SRAMs'
 typical-only views derated by 10%, so it is an estimate. The slice's sign-off
-figures are recorded in `runs/signoff.csv`.
+figures (run 19) are recorded in `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -92,11 +92,15 @@ SLICE_VIEWS_FROM=6_final`, `make top-final SLICE_VIEWS_FROM=6_final`. Results
 go to `build/`, which is not kept in git. The top can start from the slice's
 clock-tree views (`SLICE_VIEWS_FROM=5_1_cts`) with its GDS taken from the
 slice's final layout (`SLICE_GDS_FROM=eco/6_final`), and
-`ROUTE_CONGESTION_ITERATIONS` and `ROUTE_END_ITERATION` on the command line cut
-a run's global and detailed routing short. Run 16 was made with
+`ROUTE_CONGESTION_ITERATIONS`, `ROUTE_END_ITERATION`, `ROUTE_HOLD_MARGIN` and
+`ROUTE_REPAIR=0` on the command line cut a run's routing short or skip its
+repair on the global route. Run 17 was made with
 
-    make route LEVEL=kopje_rtc SLICE_VIEWS_FROM=5_1_cts THREADS=7 \
-      ROUTE_CONGESTION_ITERATIONS=8 ROUTE_END_ITERATION=8
+    make slice-views SLICE_VIEWS_FROM=eco/6_final slice_views_source=
+    make route LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final slice_views_source= THREADS=12 \
+      ROUTE_CONGESTION_ITERATIONS=10 ROUTE_END_ITERATION=2 ROUTE_REPAIR=0
+
+where `slice_views_source=` keeps make from rebuilding the slice first.
 
 `make signoff` builds both levels from a clean checkout to GDS, then runs the
 sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
