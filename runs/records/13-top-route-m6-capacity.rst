@@ -109,5 +109,34 @@ iteration on 8 threads and stalled near 30,000 violations::
 
 At that rate the run would not have reached GDS and sign-off within the
 session, so it was stopped, and run 17 routes with ``ROUTE_END_ITERATION=2``
-on 12 threads. The route is then far from clean, and sign-off's routing, drc
-and lvs checks judge what it leaves.
+on 12 threads (the first pass and two optimization iterations, 50 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 30013.
+    [WARNING FLW-0581] Detailed route left 28212 violations (see build/kopje_rtc/reports/route/drc.rpt); the database is kept.
+    m6_shapes_on_reserved_tracks 0
+
+By kind, the report holds 10,000 shorts, 8,472 end-of-line keep-outs, 3,732
+metal spacings and 3,165 cut spacings; by layer, 14,012 on M6, 3,662 on M4 and
+2,581 on V6. By place they sit where the global route overflowed: 26,426 of
+them lie between y = 100 and 200 um, the band round the channel between the
+rows, and most of the rest in the west and east strips. No top wire lies on a slice's
+own M6 track. The cause is the floorplan's, not the router's: both rows put
+their pins in the halves that face the channel, so every bus converges on that
+band. Spreading the pins over the slices' whole west and east edges, or a wider
+channel between the rows, is the next pass's work (finding R4).
+
+Finishing
+---------
+
+The slice's layout was replaced by run 19's (record 14) before the top's
+finishing stage, and its views were written again from it (register latency
+312.3 ps at SS). Because the views' stamp follows the slice's database, ``make
+finish`` then started to rebuild the top from its floorplan, and was stopped.
+The finishing stage was run directly instead, from the repository's root::
+
+    SLICE_GDS=build/rtc_slice/eco/6_final.gds LEVEL=kopje_rtc THREADS=12 \
+      openroad -no_init -threads 12 -exit flow/finish.tcl
+
+The top was therefore clocked and routed against the views of run 15's slice
+and is signed off against those of run 19's, whose interface timing differs by
+a few picoseconds (SS latency 312.9 against 312.3 ps).
