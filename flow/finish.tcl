@@ -129,6 +129,9 @@ foreach lef $lefs {
 set in [open $::env(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt]
 set technology [read $in]
 close $in
+# KLayout would also read every LEF in the DEF's folder, where the top keeps its routing copy of the
+# slice's abstract, and stop on the second rtc_slice macro
+append lef_entries "<read-lef-with-def>false</read-lef-with-def>"
 regsub {<lef-files>.*</lef-files>} $technology $lef_entries technology
 set lyt $gds_dir/klayout.lyt
 set out [open $lyt w]
