@@ -213,6 +213,18 @@ placed instances where the stage is placement.
      - 195,617
      - 72,800
      - `11 <records/11-top-first-route.rst>`_
+   * - 17
+     - 0e9574a
+     - kopje_rtc
+     - detailed route (3 passes) and GDS, slice views from its final layout
+     - -293.5 (extracted, flow's own)
+     - -34,585
+     - -134.7 (FF)
+     - 22,035
+     - 28,212
+     - 195,617
+     - 71,861
+     - `13 <records/13-top-route-m6-capacity.rst>`_
    * - 18
      - c52573c
      - rtc_slice
