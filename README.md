@@ -20,7 +20,7 @@ the band round the channel between the rows (finding R4), and its detailed
 route was cut to two iterations to reach GDS and sign-off within a session.
 Every open item is listed in `signoff/pending`, with its figure and cause.
 
-![Placed top](doc/images/kopje_rtc_place.png)
+![Routed top, run 17 (the finishing stage's picture, reduced to 1,000 pixels)](doc/images/kopje_rtc_routed.png)
 
 ## Targets and measured results
 
