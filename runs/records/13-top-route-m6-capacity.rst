@@ -148,34 +148,45 @@ Sign-off (run 17)
 the slice's run-19 views and GDS. These checks had ended when the work was
 handed in:
 
-=============  ========  ===========================================================
-check          verdict   figure or cause
-=============  ========  ===========================================================
-lock, size,    pass
-design, bench,
-coverage
-placement,     pass      (their pending rows are removed)
-grid, power,
-parasitics,
-corners,
-crossings
-slack          open      setup -293.5 ps at SS (786 endpoints, TNS -34.1 ns), hold
-                         -135.3 ps at FF (403 endpoints); not repaired after the tree
-electrical     open      1,293 pins over the 320 ps slew limit at SS, worst 1.107 ns
-                         on the scan-enable tree in the routing band
-ir             open      2.47% (VDD) and 2.60% (VSS) against 2%
-lvs            open      753 shorts, from the detailed route's 10,000
-macros         open      the slice's LEF differs on M6 (the top places its M6 lines
-                         as its own obstructions)
-gatesim        open      rtc_pack's assertion fires in a slice from a random start
-equiv, rtl     open      the slices' scan_in pins, which the top's scan stitching
-                         connects, are not listed as inserted
-structure      open      constant AXI response outputs and unread address and data
-                         bits not listed under [[allow]]
-mutants        error     the bench's build stopped after 177 s with only a lint
-                         warning in its log; alone, in continuous integration, the
-                         check passes
-=============  ========  ===========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, size, design, bench, coverage
+     - pass
+     - 
+   * - placement, grid, power, parasitics, corners, crossings
+     - pass
+     - their pending rows are removed
+   * - slack
+     - open
+     - setup -293.5 ps at SS (786 endpoints, TNS -34.1 ns), hold -135.3 ps at FF (403 endpoints); not repaired after the tree
+   * - electrical
+     - open
+     - 1,293 pins over the 320 ps slew limit at SS, worst 1.107 ns on the scan-enable tree
+   * - ir
+     - open
+     - 2.47% (VDD) and 2.60% (VSS) against 2%
+   * - lvs
+     - open
+     - 753 shorts, from the detailed route's 10,000
+   * - macros
+     - open
+     - the slice's LEF differs on M6 (the top places its M6 lines as its own obstructions)
+   * - gatesim
+     - open
+     - rtc_pack's assertion fires in a slice from a random start
+   * - equiv, rtl
+     - open
+     - the slices' scan_in pins, which the top's scan stitching connects, are not listed as inserted
+   * - structure
+     - open
+     - constant AXI response outputs and unread address and data bits are not listed under [[allow]]
+   * - mutants
+     - error
+     - the bench's build stopped after 177 s with only a lint warning in its log; alone, in continuous integration, the check passes
 
 The flow's own timing on the extracted top agrees with sign-off's setup at SS
 (-293.5 ps both) and is within 1 ps on hold at FF (-134.7 against -135.3 ps).
