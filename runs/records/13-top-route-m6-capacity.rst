@@ -156,7 +156,7 @@ handed in:
      - figure or cause
    * - lock, size, design, bench, coverage
      - pass
-     - 
+     - --
    * - placement, grid, power, parasitics, corners, crossings
      - pass
      - their pending rows are removed
