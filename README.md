@@ -13,12 +13,14 @@ placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 **State: not signed off.** The slice signs off: its ECO stage, with a second
 repair on its own global route, gives SIGNOFF PASS in both modes at every
 corner (run 19), and the project's own checks pass on it except the placement
-stage margin (+29.2 ps against 25). The top has been clocked and routed from
-the slice's final views (run 17). Its global route now sees the free M6 tracks
-over the slices (overflow 22,035, down from 593,774) but still overflows in
-the band round the channel between the rows (finding R4), and its detailed
-route was cut to two iterations to reach GDS and sign-off within a session.
-Every open item is listed in `signoff/pending`, with its figure and cause.
+stage margin (+29.2 ps against 25). The top has been clocked, routed and
+finished to GDS from the slice's final layout (run 17), and the sign-off
+command has judged most of it. Its global route now sees the free M6 tracks
+over the slices (overflow 22,035, down from 593,774), but the buses still
+converge on the band round the channel between the rows (finding R4), where
+three detailed-route passes left 28,212 violations. Its timing is not repaired
+after the tree (setup -293.5 ps at SS, hold -135.3 ps at FF). Every open item
+is listed in `signoff/pending`, with its figure and cause.
 
 ![Routed top, run 17 (the finishing stage's picture, reduced to 1,000 pixels)](doc/images/kopje_rtc_routed.png)
 
@@ -26,8 +28,8 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +20.2 ps routed and extracted; top -271.2 ps at global route | runs 19, 17 |
-| hold at TT and FF | met | slice +20.6 ps (TT) and +11.0 ps (FF); top -136.2 ps (FF) at global route | runs 19, 17 |
+| core clock, setup at SS | 1.0 GHz | slice +20.2 ps; top -293.5 ps (both routed and extracted) | runs 19, 17 |
+| hold at TT and FF | met | slice +20.6 ps (TT) and +11.0 ps (FF); top -109.8 ps (TT) and -135.3 ps (FF) | runs 19, 17 |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | run 16 |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload`, `make ci` |
 | pack lanes | 6 to 8 | 8 | top bench |
@@ -38,8 +40,8 @@ Every open item is listed in `signoff/pending`, with its figure and cause.
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 15 |
 | clock-pin slew at TT | at most 60 ps | slice 39.0 ps at register pins (sign-off); own check of every tree pin passes | run 19 |
 | SLVT share | at most 35% | slice 0.2% | run 19 |
-| static IR drop | 1% slice, 2% top | slice 0.71% (VDD); top not measured | run 19 |
-| DRC and LVS | clean | slice clean; top not yet through sign-off | run 19 |
+| static IR drop | 1% slice, 2% top | slice 0.71% (VDD); top 2.47% (VDD) and 2.60% (VSS) | runs 19, 17 |
+| DRC and LVS | clean | slice clean; top 28,212 router violations, 753 shorts in LVS | runs 19, 17 |
 | unit R and C before routing | within 5% of extraction | slice: 19 values within 3.6% | run 19 |
 | stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +29.2, +15.3, +1.4, +5.0 ps (placement, tree, global route, final) | run 19 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
