@@ -112,7 +112,7 @@ sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
 ## Figures come from
 
 The table's figures come from the runs named there, on commits up to the one
-that last changed this file. The RTL is not frozen yet: the freeze is declared at the end of the first full
-pass of both levels, once the top's sign-off run has ended and the RTL changes
-that it calls for (the coded-out path from the far columns, the slice's pack
-assertion from a random start) are in.
+that last changed this file. The RTL is not frozen yet: the freeze is declared
+at the end of the first full pass of both levels, once the top's sign-off run
+has ended and the RTL changes that it calls for (the coded-out path from the
+far columns, the slice's pack assertion from a random start) are in.
