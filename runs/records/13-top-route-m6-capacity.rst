@@ -184,9 +184,15 @@ handed in:
    * - structure
      - open
      - constant AXI response outputs and unread address and data bits are not listed under [[allow]]
+   * - constrained, sdc, exceptions
+     - pass
+     - --
+   * - clocks
+     - open
+     - port registers up to 171.5 ps from the mean arrival at SS (941 of 2,520 over 50 ps); one clock pin at 88.6 ps at TT
    * - mutants
      - error
-     - the bench's build stopped after 177 s with only a lint warning in its log; alone, in continuous integration, the check passes
+     - the bench's build stopped after 177 s with only a lint warning in its log; alone, in continuous integration, the check passes (721 s)
 
 The flow's own timing on the extracted top agrees with sign-off's setup at SS
 (-293.5 ps both) and is within 1 ps on hold at FF (-134.7 against -135.3 ps).
@@ -196,6 +202,6 @@ The project's own checks on run 17 (``build/checks``): scan shift through all
 312.6 ps at SS and hold by 135.3 ps at FF. Clock skew at the crossing registers
 reaches 96.9 ps at SS (limit 50), and clock slew at TT is over 60 ps at 43 tree
 pins (worst 292.6 ps). Stage margins put placement at +146.7 ps from
-sign-off's mean and the later checkpoints within 14 ps. Routing, clocks, sdc,
-constrained, exceptions, levels and record had not ended in the sign-off run
-when the work was handed in, so ``runs/signoff.csv`` has no top row yet.
+sign-off's mean and the later checkpoints within 14 ps. Routing, levels and record
+had not ended in the sign-off run when the work was handed in, so
+``runs/signoff.csv`` has no top row yet.
