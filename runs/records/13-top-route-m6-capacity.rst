@@ -202,6 +202,7 @@ The project's own checks on run 17 (``build/checks``): scan shift through all
 312.6 ps at SS and hold by 135.3 ps at FF. Clock skew at the crossing registers
 reaches 96.9 ps at SS (limit 50), and clock slew at TT is over 60 ps at 43 tree
 pins (worst 292.6 ps). Stage margins put placement at +146.7 ps from
-sign-off's mean and the later checkpoints within 14 ps. Routing, levels and record
-had not ended in the sign-off run when the work was handed in, so
-``runs/signoff.csv`` has no top row yet.
+sign-off's mean and the later checkpoints within 14 ps. The sign-off run ended with SIGNOFF FAIL after 83 minutes: routing is open (36
+of 40 rule items fail, from the detailed route's violations), levels and goals
+pass (the slice's own run 19 passes on the GDS that the top holds), and the
+top's 20 figures are recorded in ``runs/signoff.csv``.
