@@ -32,7 +32,19 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in before placement and the chains are stitched in the layout"
+reason = "scan flops are swapped in before placement and the chains are stitched in the layout, through the slices' scan_in pins, which the RTL ties low and which nothing reads while scan_en is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the register block answers every access OKAY"
+
+# Bits 0, 4 to 7 of the write data and byte strobe 0 are the only ones that a register takes
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+  "axi_wdata[1*]", "axi_wdata[2*]", "axi_wdata[3*]", "axi_wdata[8]", "axi_wdata[9]"]
+reason = "registers are word-aligned and hold only the bits that the register map defines"
