@@ -99,10 +99,9 @@ if {[llength $m6_obstructions] > 0} {
 }
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 set grt_args [list -congestion_iterations $iterations -congestion_report_file $report_dir/congestion.rpt -verbose]
-# The worst tenth of the nets by slack keep their short routes while the others make way. Without this
-# the top's 15 congestion iterations lengthened the wiring by a fifth and took setup on the global
-# route to -534.8 ps; with it 8 iterations gave -157.4 ps (both on run 17's clocked database).
-lappend grt_args -critical_nets_percentage 10
+if {[info exists route_critical_nets_percentage]} {
+  lappend grt_args -critical_nets_percentage $route_critical_nets_percentage
+}
 if {[info exists route_allow_congestion] && $route_allow_congestion} {
   lappend grt_args -allow_congestion
 }

@@ -123,6 +123,10 @@ set cts_hold_margin 10
 # holds two or three free tracks there, and even 5% left one or two.
 set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.25 M6 0.0 M7 0.25}
 set route_resistance_aware 1
+# The worst tenth of the nets by slack keep their short routes while the others make way. Without this
+# the top's 15 congestion iterations lengthened the wiring by a fifth and took setup on the global
+# route to -534.8 ps; with it 8 iterations gave -157.4 ps (both on run 17's clocked database).
+set route_critical_nets_percentage 10
 set route_setup_margin 0
 set route_hold_margin 20
 # The first pass bounds detailed routing at 12 iterations, so that a route that does not converge still
