@@ -422,3 +422,16 @@ Power
 The static drop limit of 3% per rail is shared between the levels: 1% inside a
 slice and 2% in the top grid. For analysis the SRAMs are taken at 3 mW for a
 64x256 and 1.5 mW for a 256x32, estimates that rest on no characterized view.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 1ae43b8, the last change to ``rtl/`` in the
+first full pass of both levels. That change makes the packer's flush-and-word
+assertion count only from the first edge that samples ``rst_n`` low, because
+the top's gate-level runs from a random start fired it in a slice that was still
+running on its random state. No other RTL change came out of that pass: the far
+coded-out path, the worst setup path of the routed top, met with 74.2 ps to
+spare at the tree stage, where it had its repeaters. From here on, a change to
+the RTL needs a reason from a report, a review finding or a failing test, given
+in its commit message.
