@@ -308,9 +308,13 @@ its pins (all on one edge, on M4) face east into the logic. The output SRAM
 metadata SRAM ``u_meta_buf`` beside it with a 10 um pin channel. Strips in front
 of the SRAM pin edges are held at half density during global placement to leave
 room for hold buffers. Tile-in pins are on the west edge and coded-out pins on
-the east edge, both in the southern half; metadata, configuration, status,
-reset, scan and clock pins are on the south edge, which faces the channel
-between the top's rows. Signals use M1 to M6.
+the east edge, each bus spread over the edge below the SRAMs' halo with a pin
+on every fifth M4 track (the data buses span 61 um, from 12 to 74 um above the
+slice's south edge). Packed at every second track into the southern half, as
+first planned, a data bus took 25 um and drew every wire of the top's columns
+into one band (finding R4). Metadata, configuration, status, reset, scan and
+clock pins are on the south edge, which faces the channel between the top's
+rows. Signals use M1 to M6.
 
 The slice's grid has M1 and M2 rails, M5 straps of 0.12 um on a 5.4 um pitch
 (which also reach the SRAMs' supply pins) and M6 strap pairs. Between the pairs
@@ -338,14 +342,32 @@ are sized for 38% utilization of the logic fenced into them, because at 50%
 their M2 and M3 were over full in global routing.
 
 Each pair's column registers stand in fences 4.92 um wide beside its slices'
-pin edges. A fence runs through the pin halves of both slices and across the
-channel between the rows, with the tile-in column register and trackers beside
+pin edges. A fence runs from the highest pin of the south slice across the
+channel between the rows to the highest pin of the north slice (both counted
+from the edge that faces the channel), with the tile-in column register and trackers beside
 the west pins and the coded-out column register beside the east pins. The
 channel between two columns therefore holds one pair's coded-out register and
 the next pair's tile-in register, and column 0's tile-in register and column
 3's coded-out register stand at the inner edges of the strips. The buses can
-then meet the pins at any height of the pin half, instead of all running in the
+then meet the pins at any height of the pin range, instead of all running in the
 channel between the rows.
+
+The strips are cut into bands, one for each unit, with the unit's ports on the
+die's edge beside it. The buses of the far columns cross most of the die, so
+their bands lie at the outer edges, where they can take the M6 tracks over the
+far halves of the slices. Tile-in to column 3 and coded-out from column 1,
+which overlap least, share the south half, and tile-in to column 2 and
+coded-out from column 0 the north half. Three-iteration global routes of the
+placed top (4 threads, without the tree) compared the pins and bands:
+
+=============================================  ========  ===========
+placed top                                     overflow  of it, M6
+=============================================  ========  ===========
+run 17 (pins packed, far bands in the middle)  53,164    38,736
+pins spread                                    45,518    38,664
+far bands outside, pins packed                 31,661    19,313
+far bands outside, pins spread                 23,735    19,785
+=============================================  ========  ===========
 
 The global router merges a hardened block's obstructions on one layer into a
 single rectangle, so the slice's M6 lines would close M6 over the whole slice,

@@ -318,9 +318,10 @@ if {$::level eq "rtc_slice"} {
     $blockage setMaxDensity $sram_strip_density
   }
 
-  # Pins: tile-in west and coded-out east, both in the southern half (they face the channel between
-  # the rows of the top, where MX copies have their south edge too); everything else south.
-  set half [expr {$die_height / 2.0}]
+  # Pins: tile-in west and coded-out east, spread over the edge below the SRAMs' halo; everything else
+  # south. The top's buses meet them in the channels between its columns, so a bus packed into 25 um
+  # there crowded every wire of the column into one band (finding R4).
+  set pin_top [expr {$ram_y - $macro_halo}]
   set west [port_names {tin_*}]
   set east [port_names {cout_*}]
   set south {}
@@ -329,8 +330,8 @@ if {$::level eq "rtc_slice"} {
       lappend south $name
     }
   }
-  set_io_pin_constraint -pin_names $west -region left:[expr {$core_lly}]-$half
-  set_io_pin_constraint -pin_names $east -region right:[expr {$core_lly}]-$half
+  set_io_pin_constraint -pin_names $west -region left:[expr {$core_lly}]-$pin_top
+  set_io_pin_constraint -pin_names $east -region right:[expr {$core_lly}]-$pin_top
   set_io_pin_constraint -pin_names $south -region bottom:*
   foreach bus {tin_data tin_addr cout_data cout_addr} {
     set_io_pin_constraint -group -order -pin_names [port_names [list "$bus\\\[*"]]
@@ -339,7 +340,7 @@ if {$::level eq "rtc_slice"} {
     -hor_layers $pin_layer_horizontal \
     -ver_layers $pin_layer_vertical \
     -corner_avoidance $pin_corner_avoidance \
-    -min_distance 2 -min_distance_in_tracks
+    -min_distance $pin_min_distance -min_distance_in_tracks
 } else {
   # Slices in two rows of four. Column k holds pair k: u_slice(2k) north (R0) and u_slice(2k+1) south
   # (MX), so that both slices' pin edges face the channel between the rows.
@@ -464,8 +465,23 @@ if {$::level eq "rtc_slice"} {
     }
     dict unset fences $strip
   }
-  set pin_y1 [expr {$array_y + $slice_height / 2.0}]
-  set pin_y2 [expr {$north_y + $slice_height / 2.0}]
+  # Column fences span the slices' west and east pins in both rows
+  set pin_reach 0
+  foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] == 0 || [$box xMax] == [$slice_master getWidth]} {
+          set pin_reach [expr {max($pin_reach, [$box yMax])}]
+        }
+      }
+    }
+  }
+  set pin_reach [um $pin_reach]
+  set pin_y1 [expr {$array_y + $slice_height - $pin_reach - $macro_halo}]
+  set pin_y2 [expr {$north_y + $pin_reach + $macro_halo}]
   for {set k 0} {$k < 4} {incr k} {
     set x [expr {$array_x + $k * $column_pitch}]
     dict set fences column$k [list [expr {$x - $macro_halo - $pin_fence_width}] $pin_y1 [expr {$x - $macro_halo}] $pin_y2]

@@ -155,8 +155,14 @@ if {$level eq "rtc_slice"} {
 } else {
   set sides {tin* west cout* east meta_* east axi_* north clk_axi north rst_axi_n north * south}
 }
+# The slice's west and east pins stay below its SRAMs' halo, where the top's column registers meet them
 set wrong {}
-set half [expr {([$die yMin] + [$die yMax]) / 2}]
+set pin_top [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin_top [expr {min($pin_top, [[$inst getBBox] yMin] - round($macro_halo * [$block getDbUnitsPerMicron]))}]
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
@@ -170,8 +176,8 @@ foreach bterm [$block getBTerms] {
   set actual [side_of $bterm $die]
   if {$actual ne $side} {
     lappend wrong "$name:$actual"
-  } elseif {$level eq "rtc_slice" && $side in {west east} && [[$bterm getBBox] yMax] > $half} {
-    lappend wrong "$name:north_half"
+  } elseif {$level eq "rtc_slice" && $side in {west east} && [[$bterm getBBox] yMax] > $pin_top} {
+    lappend wrong "$name:beside_sram"
   }
 }
 check pins.sides [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 4]"

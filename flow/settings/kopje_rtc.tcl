@@ -45,13 +45,14 @@ set fence_patterns {
   u_cout_fifo0* east0 u_cout_fifo1* east1 u_cout_fifo2* east2 u_cout_fifo3* east3 u_meta_merge* meta
   u_regs* north u_counters* north
 }
-# Bands of the west and east strips, south to north, each with its unit's ports. With the units sharing a
-# strip, each spread over its whole height after its interleaved ports. Every bus reaches the strips near
-# the row channel, so the middle bands go to the steering of the far columns and to the metadata merge,
-# whose record queue has the least slack of the east strip.
+# Bands of the west and east strips, south to north, each with its unit's ports. The far columns' buses
+# cross most of the die, so their bands go to the outer edges, where they take the M6 tracks over the far
+# halves of the slices. The two that overlap least share a half: tile-in to column 3 and coded-out from
+# column 1 in the south, tile-in to column 2 and coded-out from column 0 in the north. The metadata merge,
+# whose record queue has the least slack of the east strip, stays in the middle.
 set strip_bands {
-  west {west1 {tin1*} west3 {tin3*} west2 {tin2*} west0 {tin0*}}
-  east {east3 {cout3*} east1 {cout1*} meta {meta_*} east0 {cout0*} east2 {cout2*}}
+  west {west3 {tin3*} west1 {tin1*} west0 {tin0*} west2 {tin2*}}
+  east {east1 {cout1*} east3 {cout3*} meta {meta_*} east2 {cout2*} east0 {cout0*}}
 }
 set fence_net_fanout 32
 set fence_rounds 12

@@ -17,6 +17,8 @@ set core_margin 1.08
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_avoidance 2.0
+# Tile-in and coded-out buses spread over their edges, a pin every fifth M4 track
+set pin_min_distance 5
 set m4_track_offset 0.024
 set macro_halo 1.08
 set sram_pin_channel 10.0
