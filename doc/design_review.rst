@@ -79,7 +79,10 @@ Findings
        593,774 because the router gave M6 no capacity over the slices. With
        the reserved tracks counted (3 a routing cell), run 17's global route
        (10 congestion iterations) still overflows by 22,035, of which 14,040
-       is on M6 in the band round the channel between the rows
+       is on M6 in the band round the channel between the rows. With the
+       slice's buses spread over its edges and the far columns' buses in
+       the strips' outer bands, a three-iteration global route of the placed
+       top overflows by 23,735 against 53,164 on run 17's placement
      - failing
    * - R5
      - ``rst_n`` alone after 7 beats of a tile: with no framing, the

@@ -28,7 +28,11 @@ in the commit message. The freeze's one change guards the packer's assertion
 until reset has been seen, which synthesis removes but which still changes how
 ABC maps the slice, so run 19's layout comes from the RTL before the freeze.
 Both levels are being built again from the frozen RTL by `make signoff` (run
-20, see below).
+20, see below), with a new floorplan for finding R4: the slice's buses spread
+over its west and east edges, and the far columns' buses moved to the outer
+bands of the top's strips. On the placed top, a three-iteration global route
+overflows by 23,735 with both changes against 53,164 on run 17's placement
+(specification, Floorplan).
 
 ![Routed top, run 17 (the finishing stage's picture, reduced to 1,000 pixels)](doc/images/kopje_rtc_routed.png)
 
@@ -117,8 +121,11 @@ sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
 `signoff/kopje_rtc.toml`) and the project's own checks
 (`scripts/signoff_checks.sh`, described in `doc/checks.rst`). It takes about
 ten hours, longer than a working session, and resumes at the stage that was
-cut off. Run 20 is the first such run, `make signoff THREADS=10` on a clean
-clone of e99ac76 with an empty build folder.
+cut off. Run 20 is the first such run, `make signoff THREADS=10` in a clean
+clone with an empty build folder. Its first attempt, at e99ac76, stopped in the
+slice's route stage on the resizer's buffer limit during hold repair; it was
+started again at dff4293, which goes on past that limit and carries the new
+floorplan for finding R4.
 
 ## Figures come from
 
