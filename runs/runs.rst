@@ -249,3 +249,27 @@ placed instances where the stage is placement.
      - 18,472
      - 58,298
      - `14 <records/14-slice-eco-second-repair.rst>`_
+   * - 20
+     - e99ac76
+     - rtc_slice
+     - ``make signoff`` from an empty build folder, first attempt: clock tree, then the route stage stopped in hold repair (RSZ-0060)
+     - +40.5 (after the tree)
+     - 0
+     - +8.5 (FF)
+     - --
+     - --
+     - 18,472
+     - 35,777
+     - `15 <records/15-rtl-freeze.rst>`_
+   * - 21
+     - 2f72520
+     - kopje_rtc
+     - placement and three-iteration global route trials for finding R4 (slice placed, not routed)
+     - -281.0 (placement)
+     - -9,133
+     - --
+     - 23,735 (3-iteration global route)
+     - --
+     - 195,438
+     - 59,715
+     - `16 <records/16-r4-pins-and-bands.rst>`_
