@@ -17,9 +17,12 @@ sdc = ["sdc/kopje_rtc.func.sdc"]
 name = "shift"
 sdc = ["sdc/kopje_rtc.shift.sdc"]
 
+# The top is placed and routed with a copy of the slice's abstract whose M6 lines stand as the top's own
+# routing obstructions, because the global router merges a block's obstructions on one layer into one
+# rectangle and would close M6 over the slice (floorplan stage). The slice's GDS holds the lines.
 [[macro]]
 name = "rtc_slice"
-lef = "build/rtc_slice/views/rtc_slice.lef"
+lef = "build/kopje_rtc/rtc_slice.route.lef"
 gds = "build/rtc_slice/eco/6_final.gds"
 lib = { slow = "build/rtc_slice/views/rtc_slice_SS.lib", typical = "build/rtc_slice/views/rtc_slice_TT.lib", fast = "build/rtc_slice/views/rtc_slice_FF.lib" }
 
