@@ -76,3 +76,15 @@ proc read_level_sdc {{mode func}} {
 proc set_estimated_rc {} {
   source $::layer_rc_tcl
 }
+
+# Hold repair. The resizer stops with RSZ-0060 once its hold buffers reach its share of the instances
+# (run 20's slice route stage, after 8,767). The buffers that it has put in stay, later stages repair hold
+# again, and sign-off judges what is left.
+proc repair_hold {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 583 "Hold repair stopped at the resizer's buffer limit ($message)."
+  }
+}

@@ -266,7 +266,7 @@ write_stage_reports cts_before_repair {slow fast}
 # hold does not depend on the period.
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -85,7 +85,7 @@ remove_fillers
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 legalize
 
@@ -108,7 +108,7 @@ write_stage_reports eco_global {slow fast}
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 # The global route can take a net over the egress SRAM's top edge, and a repair buffer placed on that

@@ -122,14 +122,7 @@ if {$route_repair} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
   unset_case_analysis [get_ports scan_en]
-  # The resizer stops with RSZ-0060 once its hold buffers reach its share of the instances. The buffers
-  # that it has put in stay, and the ECO repairs hold again on the extracted layout.
-  if {[catch {repair_timing -hold -hold_margin $route_hold_margin} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    utl::warn FLW 583 "Hold repair stopped at the resizer's buffer limit ($message)."
-  }
+  repair_hold $route_hold_margin
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
