@@ -24,9 +24,11 @@ check() {
   tail -n 3 "$out/$name.log"
 }
 
-# The sign-off command, slice first: the top's levels check reads the slice's run
-check signoff_rtc_slice signoff run signoff/rtc_slice.toml
-check signoff_kopje_rtc signoff run signoff/kopje_rtc.toml
+# The sign-off command, slice first: the top's levels check reads the slice's run. Both record their
+# figures in runs/signoff.csv. The top runs at most eight checks at a time, because its mutant bench
+# stopped building while eleven other checks ran beside it (run 17) and built alone.
+check signoff_rtc_slice signoff run signoff/rtc_slice.toml --record -j "$threads"
+check signoff_kopje_rtc signoff run signoff/kopje_rtc.toml --record -j "$(( threads < 8 ? threads : 8 ))"
 
 # The slice's final layout is the one after its ECO
 slice=build/rtc_slice/eco
