@@ -123,9 +123,10 @@ sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
 ten hours, longer than a working session, and resumes at the stage that was
 cut off. Run 20 is the first such run, `make signoff THREADS=10` in a clean
 clone with an empty build folder. Its first attempt, at e99ac76, stopped in the
-slice's route stage on the resizer's buffer limit during hold repair; it was
-started again at dff4293, which goes on past that limit and carries the new
-floorplan for finding R4.
+slice's route stage on the resizer's buffer limit during hold repair. It was
+started again at 05f345f, whose hold repairs go on past that limit and which
+carries the new floorplan for finding R4. Both sign-off runs in `make
+signoff` record their figures in `runs/signoff.csv`.
 
 ## Figures come from
 
