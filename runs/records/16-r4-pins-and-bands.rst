@@ -68,5 +68,37 @@ Changes
   halo instead of in the southern half. It passed on the new slice and failed
   on a copy of it with ``tin_data[0]`` moved 100 um up (``tin_data[0]:beside_sram``).
 
-Not done: the tree, the ten-iteration global route with the tree's timing and
-detailed routing on this floorplan. Run 20 does them.
+The route stage as make signoff runs it
+---------------------------------------
+
+The new bands were then taken through the tree and the route stage's global
+route (ten iterations, 10% critical nets), with run 19's slice views and
+packed pins, so that the figures compare with run 17's (5 threads):
+
+======================================  ======================  ======================
+figure                                  run 17                  new bands
+======================================  ======================  ======================
+tree: setup at SS (TNS)                 -158.1 ps (-5.4 ns)     -203.2 ps (-25.0 ns)
+tree: hold at FF                        -47.0 ps                -122.2 ps
+tree: hold buffers                      10,470                  11,622
+global route overflow                   22,035                  11,326
+of it, M6                               14,040                  5,616
+wiring                                  2.109 m                 2.187 m
+global route: setup at SS (TNS)         -271.2 ps (-12.7 ns)    -310.0 ps (-96.1 ns)
+======================================  ======================  ======================
+
+The overflow halved, but the timing after the tree is worse, and the worst
+setup paths are tile-in inputs with hold buffers on them. ``tin1_data[59]`` to
+``u_steer1.edge_data_q[59]_reg`` carries ten BUFx2 hold buffers (about 460 ps at SS)
+and misses setup by 166.9 ps. Timed again at FF, alone and with both corners
+loaded, the same path has +139.5 ps of hold, so the tree stage's hold repair
+put in far more delay than the port budget needs. The repair found 2,738
+endpoints and inserted 11,622 buffers, and after legalization hold at FF was
+-122.2 ps inside ``u_steer3``. This is open for the next pass.
+
+The route stage's repair on this global route (repair_design first) had made no
+progress after ten minutes, as on run 17, so ``make signoff`` keeps
+``ROUTE_REPAIR=0`` for the top.
+
+Not done: the tree, the global route and detailed routing with the spread pins
+and the final slice views. Run 20 does them.
