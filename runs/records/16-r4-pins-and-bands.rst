@@ -94,7 +94,15 @@ and misses setup by 166.9 ps. Timed again at FF, alone and with both corners
 loaded, the same path has +139.5 ps of hold, so the tree stage's hold repair
 put in far more delay than the port budget needs. The repair found 2,738
 endpoints and inserted 11,622 buffers, and after legalization hold at FF was
--122.2 ps inside ``u_steer3``. This is open for the next pass.
+-122.2 ps inside ``u_steer3``. Before the repair the worst hold path at FF
+shows why. ``u_steer3``'s gated registers are clocked at 442.9 ps through the
+clock-gate tree (``clkbuf_leaf_1_clk``, one delay buffer, the gate), and its
+ungated registers at 632.7 ps through the register tree, whose trunk to the
+strip's south-west band carries six repeaters (``wire33849`` to
+``wire33870``). A register of the first group feeding one of the second then
+misses hold by 152.3 ps, and hold repair fills that gap path by path. The
+clock gates' delay buffers aim at the mean register latency, not at the
+registers beside them. This is open for the next pass.
 
 The route stage's repair on this global route (repair_design first) had made no
 progress after ten minutes, as on run 17, so ``make signoff`` keeps
