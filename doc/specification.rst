@@ -262,12 +262,19 @@ register pair the two insertions (without the pin window) differ by at most
 
 The top's clock tree balances each slice by the latency from its clock pin to
 its registers, which the slice's timing view gives as its clock tree path, so
-the slices' registers and the top's are clocked together.
-The tree builder treats the top's clock gates as sinks with an insertion delay
-of their own and clocks their registers early, so each gate whose registers
-run at least one delay step (30 ps at SS) ahead of the ungated registers gets
-up to five buffers ahead of its clock pin. In run 16 that was 55 of the 125
-gates, with 72 buffers.
+the slices' registers and the top's are clocked together. After the tree
+builder, its long nets get repeaters (at most 120 um apart), and then the
+``clk`` tree is balanced at SS against the 90th percentile of the top's
+register arrivals: every branch that runs early gets delay buffers (about 30 ps
+each) as high in the tree as its whole branch can take them, each slice pin a
+chain of its own, and each leaf of the ungated tree more than 30 ps past that
+percentile moves onto a tree net within 60 um whose arrival brings it nearest
+to it. On the trial of record 17 that took the top's registers from 615 to 918
+ps (10th to 90th percentile 740 to 801 ps) to 642 to 842 ps (787 to 823 ps),
+and the slices' registers from 682 to 727 ps to 787 to 819 ps, with 132 delay
+buffers and 12 leaves moved. The clock gates' registers are balanced in the
+same way: measured before the repeaters went in, as the first flow did, the
+gates' own delay chains aimed at arrivals up to 200 ps too late.
 
 Each reset is registered in its own domain before use, but the port ready and
 valid registers are cleared at the first edge that samples the reset pin low,
@@ -330,8 +337,9 @@ top will.
 Top
 ~~~
 
-The top places the slices in two rows of four on a 662.256 x 295.38 um die
-(core 660.096 x 293.22 um).
+The top places the slices in two rows of four on a 662.256 x 295.11 um die
+(core 660.096 x 292.95 um; the floorplan of record 16, as record 17's trial
+built it; run 17's floorplan was 295.38 um high).
 Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) and
 slice ``2k+1`` in the south row (MX), so that both south pin edges face the
 12 um channel between the rows. Columns are 150.528 um apart with 12 um

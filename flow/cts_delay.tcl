@@ -39,6 +39,12 @@ proc mean_arrival_at {insts clock corner} {
   return [expr {$sum / [llength $insts]}]
 }
 
+# Long tree nets get their repeaters before anything is measured. Measured before them, the west strip's
+# free registers read 950 to 990 ps at SS against 780 after them, and delays aimed at the first figures
+# put the strip's gated registers 75 ps late (record 17).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
 # The slices' registers against the top's, as the tree builder balanced them
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -53,83 +59,238 @@ foreach inst [$block getInsts] {
     against the top's [format %.1f $registers] ps at $slow_corner."
 }
 
-# Clock gates. The tree builder takes each gate as a sink with an insertion delay of its own, as it does
-# the slices, and left the gated registers about 100 ps ahead of the free ones, which also takes that
-# much from every enable path. Each gate whose registers run early gets delay buffers ahead of its clock pin.
+# Balance of clk. The tree builder leaves the slices' registers 50 to 90 ps ahead of the top's (their
+# pins were chosen before the long nets got repeaters), the metadata merge's and some steering registers
+# 100 ps ahead, and the gated registers apart from the free ones. Each sink's shortfall against the
+# cts_balance_percentile of the register arrivals at the slow corner is taken up by delay buffers on the
+# tree, as high up as every sink below can take them, so that one chain serves a whole branch.
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
 }
 
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
+# Nets that a tree net feeds through buffers, inverters and clock gates, and its sinks: register clock
+# pins and the slices' clock pins
+proc tree_fanout {net} {
+  set nets {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      lappend sinks $iterm
+    } elseif {[string match ICG* $name]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers $inst
+    } elseif {[string match BUF* $name] || [string match INV* $name]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return [list [lsearch -all -inline -not -exact $nets NULL] $sinks]
+}
+
+# Arrival at a sink: a register's clock pin, or a slice's pin plus its internal latency
+proc sink_arrival {iterm corner} {
+  set arrival [clock_arrival_at $iterm $corner clk]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    set arrival [expr {$arrival + [block_latency [$master getName] $corner]}]
+  }
+  return $arrival
+}
+
+# Shortfall that every sink below a net can take, in ps, for each net of the tree (dict net name -> ps)
+proc tree_shortfall {net target corner shortfalls_var} {
+  upvar $shortfalls_var shortfalls
+  lassign [tree_fanout $net] nets sinks
+  set least ""
+  foreach iterm $sinks {
+    if {[catch {sink_arrival $iterm $corner} arrival]} {
+      continue
+    }
+    set short [expr {$target - $arrival}]
+    # A slice shares its leaf with registers, so it gets a chain of its own and leaves the leaf's
+    # figure to them
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set shortfalls "block:[[$iterm getInst] getName]" [list $iterm $short]
+      continue
+    }
+    if {$least eq "" || $short < $least} {
+      set least $short
+    }
+  }
+  foreach child $nets {
+    set short [tree_shortfall $child $target $corner shortfalls]
+    if {$short ne "" && ($least eq "" || $short < $least)} {
+      set least $short
+    }
+  }
+  # A net whose sinks are only slices is kept too, with no figure of its own, so that the walk reaches them
+  dict set shortfalls [$net getName] [list $net $least]
+  return $least
+}
+
+# Chain of delay buffers between a net's driver and all its loads
+proc insert_net_delay {net master_name count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : "NULL"}}] NULL]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+  } else {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set from $net
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master clkbalance_$::balance_count]
+    set to [odb::dbNet_create $block clknet_balance_$::balance_count]
+    incr ::balance_count
+    $to setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set from $to
+  }
+  foreach iterm $loads {
+    $iterm connect $from
+  }
+}
+
+# Delay buffers from the root down: a net takes what its whole branch can take less what the nets above
+# it already gave (given). The first round rounds down, the second to the nearest step.
+proc balance_tree_from {net shortfalls step round max_count {given 0.0}} {
+  set name [$net getName]
+  if {![dict exists $shortfalls $name]} {
+    return 0
+  }
+  set inserted 0
+  # The branches are listed before the net's loads move to the chain's end
+  lassign [tree_fanout $net] nets sinks
+  set least [lindex [dict get $shortfalls $name] 1]
+  set count 0
+  if {$least ne ""} {
+    set count [expr {min(int(floor(($least - $given) / $step + ($round > 0 ? 0.5 : 0.0))), $max_count)}]
+  }
+  if {$count > 0 && [llength [$net getBTerms]] == 0} {
+    insert_net_delay $net $::cts_delay_buffer $count
+    set given [expr {$given + $count * $step}]
+    incr inserted $count
+  }
+  foreach iterm $sinks {
+    set key "block:[[$iterm getInst] getName]"
+    if {[dict exists $shortfalls $key]} {
+      set short [expr {[lindex [dict get $shortfalls $key] 1] - $given}]
+      set count [expr {min(int(floor($short / $step + ($round > 0 ? 0.5 : 0.0))), $max_count)}]
+      if {$count > 0} {
+        insert_pin_chain $iterm $::cts_delay_buffer $count
+        incr inserted $count
       }
     }
   }
-  return $registers
+  foreach child $nets {
+    incr inserted [balance_tree_from $child $shortfalls $step $round $max_count $given]
+  }
+  return $inserted
 }
 
-proc insert_pin_delay {iterm master_name count} {
+# Chain of delay buffers ahead of one clock pin
+proc insert_pin_chain {iterm master_name count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set net [$iterm getNet]
+  set from [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   $iterm disconnect
   for {set k 0} {$k < $count} {incr k} {
-    set buffer [odb::dbInst_create $block $master clkdelay_gate_${::gate_delay_count}]
-    set delayed [odb::dbNet_create $block clknet_delay_gate_${::gate_delay_count}]
-    incr ::gate_delay_count
-    $delayed setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
+    set buffer [odb::dbInst_create $block $master clkbalance_$::balance_count]
+    set to [odb::dbNet_create $block clknet_balance_$::balance_count]
+    incr ::balance_count
+    $to setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net $delayed
+    set from $to
   }
-  $iterm connect $net
+  $iterm connect $from
 }
 
-set gates {}
-set gated {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set registers [gated_registers $inst]
-    if {[llength $registers] > 0} {
-      lappend gates [list $inst $registers]
-      foreach register $registers {
-        dict set gated [$register getName] 1
+proc register_arrivals {corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && ![catch {clock_arrival_at [$inst findITerm CLK] $corner clk} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+proc arrival_summary {arrivals} {
+  set n [llength $arrivals]
+  return [format "%d registers: %.1f to %.1f ps, 10th/50th/90th percentile %.1f / %.1f / %.1f ps" $n \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {int(0.1 * $n)}]] \
+    [lindex $arrivals [expr {int(0.5 * $n)}]] [lindex $arrivals [expr {int(0.9 * $n)}]]]
+}
+
+set ::balance_count 0
+set ::cts_delay_buffer $cts_delay_buffer
+set clk_net [[$block findBTerm clk] getNet]
+sta::worst_slack_cmd max
+set arrivals [register_arrivals $slow_corner]
+set target [lindex $arrivals [expr {int($cts_balance_percentile / 100.0 * ([llength $arrivals] - 1))}]]
+utl::info FLW 555 "clk before balancing: [arrival_summary $arrivals] at $slow_corner; target [format %.1f $target] ps."
+for {set round 0} {$round < 2} {incr round} {
+  set shortfalls {}
+  tree_shortfall $clk_net $target $slow_corner shortfalls
+  set inserted [balance_tree_from $clk_net $shortfalls $cts_delay_step $round $cts_balance_max]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [register_arrivals $slow_corner]
+  utl::info FLW 556 "clk balancing round [expr {$round + 1}]: $inserted delay buffers; [arrival_summary $arrivals]."
+}
+# Late leaves. Padding cannot take delay off a branch, and the west strip's corner leaves hang on trunks
+# with up to seven repeaters, 60 to 120 ps past the target. A net of the ungated tree whose registers
+# run more than cts_balance_late past the target moves onto the ungated tree net, with its driver within
+# cts_balance_reach um, whose arrival plus the leaf's own delay comes nearest the target.
+proc ungated_tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name]} {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[ungated_tree_nets $out]
       }
     }
   }
+  return $found
 }
-set free {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst] && ![dict exists $gated [$inst getName]]} {
-    lappend free $inst
-  }
-}
-set ::gate_delay_count 0
-# Mean clk arrival at those of the registers that clk reaches, or "" for none
-proc mean_clk_arrival_at {insts corner} {
+
+proc register_leaf_arrival {net corner} {
   set arrivals {}
-  foreach inst $insts {
-    if {![catch {clock_arrival_at [$inst findITerm CLK] $corner clk} arrival]} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {![catch {clock_arrival_at $iterm $corner clk} arrival]} {
       lappend arrivals $arrival
     }
   }
@@ -139,28 +300,63 @@ proc mean_clk_arrival_at {insts corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Every gate is measured before any buffer goes in, since after each insertion the next query times the
-# whole design again (the top's 55 gates took 18 minutes that way in run 16)
-set free_arrival [mean_clk_arrival_at $free $slow_corner]
-if {[llength $gates] > 0 && $free_arrival ne ""} {
-  set delays {}
-  foreach entry $gates {
-    lassign $entry gate registers
-    set gated_arrival [mean_clk_arrival_at $registers $slow_corner]
-    if {$gated_arrival ne ""} {
-      set count [expr {min(int(floor(($free_arrival - $gated_arrival) / $cts_delay_step)), $cts_gate_delay_max)}]
-      if {$count > 0} {
-        lappend delays [list $gate $count]
-      }
+set dbu [$block getDbUnitsPerMicron]
+set tree_nets [lrange [ungated_tree_nets $clk_net] 1 end]
+set sources {}
+set late {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend sources [list $net $x $y [net_arrival $net $slow_corner]]
+  set arrival [register_leaf_arrival $net $slow_corner]
+  if {$arrival ne "" && $arrival > $target + $cts_balance_late} {
+    lappend late [list $net $arrival]
+  }
+}
+set moved 0
+foreach entry $late {
+  lassign $entry net arrival
+  set buffer [[$net getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set own [expr {$arrival - [net_arrival [$input getNet] $slow_corner]}]
+  lassign [[$buffer findITerm Y] getAvgXY] found bx by
+  # The leaf's own branch (buffers below it) cannot be its source
+  set below [ungated_tree_nets $net]
+  set best ""
+  foreach source $sources {
+    lassign $source candidate x y source_arrival
+    if {$candidate in $below || $candidate eq [$input getNet]} {
+      continue
+    }
+    if {abs($x - $bx) + abs($y - $by) > $cts_balance_reach * $dbu} {
+      continue
+    }
+    set predicted [expr {$source_arrival + $own}]
+    if {$predicted < $arrival - $cts_delay_step && ($best eq "" || abs($predicted - $target) < abs([lindex $best 1] - $target))} {
+      set best [list $candidate $predicted]
     }
   }
-  set delayed_gates [llength $delays]
-  foreach delay $delays {
-    lassign $delay gate count
-    insert_pin_delay [$gate findITerm CLK] $cts_delay_buffer $count
+  if {$best ne ""} {
+    $input disconnect
+    $input connect [lindex $best 0]
+    incr moved
+    utl::info FLW 558 "[$net getName]: [format %.1f $arrival] ps, moved onto [[lindex $best 0] getName]\
+      (predicted [format %.1f [lindex $best 1]] ps)."
   }
-  utl::info FLW 554 "$delayed_gates of [llength $gates] clock gates behind $::gate_delay_count delay buffers, against the\
-    free registers' [format %.1f $free_arrival] ps at [llength $free] registers at $slow_corner."
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals [register_arrivals $slow_corner]
+utl::info FLW 559 "[llength $late] late leaves, $moved moved: [arrival_summary $arrivals]."
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [block_latency [[$inst getMaster] getName] $slow_corner] > 0} {
+    set pin [clock_arrival_at [$inst findITerm $sram_clock_pin] $slow_corner]
+    utl::info FLW 557 "[$inst getName]: its registers at [format %.1f [expr {$pin + [block_latency [[$inst getMaster] getName] $slow_corner]}]] ps after balancing."
+  }
 }
 
 # A second clock's tree waits for clk at the registers that cross between them (finding R3): their mean

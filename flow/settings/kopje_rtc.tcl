@@ -113,8 +113,14 @@ set cts_macro_buffer_delay 25
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_delay_step 30
 set cts_delay_max 40
-# Delay buffers at most ahead of one clock gate
-set cts_gate_delay_max 5
+# clk's sinks are padded up to this percentile of the register arrivals at SS, with at most this many
+# delay buffers on one net of the tree (flow/cts_delay.tcl)
+set cts_balance_percentile 90
+set cts_balance_max 8
+# A leaf of the ungated tree more than cts_balance_late (ps) past that target moves onto a tree net whose
+# driver is within cts_balance_reach (um) and whose arrival brings it nearest the target
+set cts_balance_late 30
+set cts_balance_reach 60
 set cts_setup_margin 10
 set cts_hold_margin 10
 
