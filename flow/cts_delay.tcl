@@ -116,10 +116,10 @@ proc tree_shortfall {net target corner shortfalls_var} {
       continue
     }
     set short [expr {$target - $arrival}]
-    # A slice shares its leaf with registers, so it gets a chain of its own and leaves the leaf's
-    # figure to them
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict set shortfalls "block:[[$iterm getInst] getName]" [list $iterm $short]
+    # A slice shares its leaf with registers, and a register can hang on an upper net of the tree beside
+    # its branches: each gets a chain of its own and leaves the net's figure to the rest
+    if {[[[$iterm getInst] getMaster] isBlock] || [llength $nets] > 0} {
+      dict set shortfalls "pin:[[$iterm getInst] getName]" [list $iterm $short]
       continue
     }
     if {$least eq "" || $short < $least} {
@@ -189,7 +189,7 @@ proc balance_tree_from {net shortfalls step round max_count {given 0.0}} {
     incr inserted $count
   }
   foreach iterm $sinks {
-    set key "block:[[$iterm getInst] getName]"
+    set key "pin:[[$iterm getInst] getName]"
     if {[dict exists $shortfalls $key]} {
       set short [expr {[lindex [dict get $shortfalls $key] 1] - $given}]
       set count [expr {min(int(floor($short / $step + ($round > 0 ? 0.5 : 0.0))), $max_count)}]

@@ -132,13 +132,47 @@ port paths:
 
 The mean slack of the worst 1,000 setup endpoints is +8.4 ps.
 
+Registers on upper nets
+-----------------------
+
+Some registers hang on upper nets of the tree beside its branches, so the
+balance of their net followed the branches and left them early (``u_merge1``
+and ``u_merge2`` had registers at 638 to 653 ps at SS). Each such register now
+gets a chain of its own, as a slice pin does. In the flow's session the
+registers' minimum at SS rose from 642.0 to 767.1 ps for four more delay
+buffers (136 in all), with the percentiles and the late-leaf moves unchanged.
+Through the tree stage (4 threads, against 6 for the columns above, so small
+differences can come from the thread count):
+
+=================================  ==========================
+figure after the stage             with chains on upper nets
+=================================  ==========================
+setup at SS before repair          -389.2 ps
+setup at SS (TNS)                  -154.0 (-5.7 ns)
+hold at FF (TNS)                   +3.9 (0)
+hold at SS                         +13.3 ps
+hold endpoints before repair       4,432
+hold buffers                       12,165
+worst-1,000 setup mean             8.4 ps
+clock-pin slew at FF               37.0 ps (53.4 before)
+=================================  ==========================
+
+The hold repair's load did not change. Before it, the worst hold paths at FF
+were functional: ``u_regs.rst_q_reg/D`` (-118.8 ps),
+``u_cout_fifo0.entry_q[218]_reg`` to ``cout_valid_reg`` (-98.6 ps) and
+``entry_q[85]_reg`` to ``u_reset_pipe.g_fifo[0].copy_q_reg`` (-93.2 ps). The
+balance is made at SS; a branch padded with delay buffers shrinks more from SS
+to FF than one whose delay is mostly wire, so padded branches run early at FF.
+With 801 ps of insertion at SS and 493 ps at FF, the SDC's 5% derates also
+take about 50 ps from every short path whose launch and capture part near the
+root, which a scan input between branches is.
+
 Not done
 --------
 
-- Registers that hang on upper nets of the tree, away from their leaf's
-  others, stay early (``u_merge1`` and ``u_merge2`` have registers at 638 to
-  653 ps at SS); the balance pads nets, not single registers, and the scan
-  paths into and out of them take most of the hold buffers.
+- The tree stage still inserts about 12,000 hold buffers. Balancing at FF as
+  well (a padded branch against a wire branch), less insertion delay, and
+  scan chains ordered by tree branch are the candidates; none was tried.
 - The port paths above need their budgets or their logic looked at.
 - The global route, detailed routing and sign-off of this tree: run 22 builds
   the top with this tree stage once its slice is finished.
