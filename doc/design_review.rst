@@ -64,8 +64,11 @@ Findings
      - Sign-off timing in ``func`` at SS and FF with the window in the
        SDC; the project's skew script at the crossing registers; the
        bench runs clk_axi 35, 60 and 100 ps late. The tree stage matches
-       the mean insertions (744 against 783 ps at SS, run 12); the top
-       is not routed, so sign-off and the skew script have not run
+       the mean insertions (744 against 783 ps at SS, run 12; 769.0
+       against 795.7 ps on record 17's trial, with clk balanced); run 17's
+       routed top missed the skew script at the crossing registers (50.4
+       to 96.9 ps at SS against 50), and the balanced tree is not yet
+       routed
      - open
    * - R4
      - With the coded-out merge in the east strip, six 291-bit buses and the
