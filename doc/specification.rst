@@ -266,15 +266,16 @@ the slices' registers and the top's are clocked together. After the tree
 builder, its long nets get repeaters (at most 120 um apart), and then the
 ``clk`` tree is balanced at SS against the 90th percentile of the top's
 register arrivals: every branch that runs early gets delay buffers (about 30 ps
-each) as high in the tree as its whole branch can take them, each slice pin a
-chain of its own, and each leaf of the ungated tree more than 30 ps past that
-percentile moves onto a tree net within 60 um whose arrival brings it nearest
-to it. On the trial of record 17 that took the top's registers from 615 to 918
-ps (10th to 90th percentile 740 to 801 ps) to 642 to 842 ps (787 to 823 ps),
-and the slices' registers from 682 to 727 ps to 787 to 819 ps, with 132 delay
-buffers and 12 leaves moved. The clock gates' registers are balanced in the
-same way: measured before the repeaters went in, as the first flow did, the
-gates' own delay chains aimed at arrivals up to 200 ps too late.
+each) as high in the tree as its whole branch can take them, each slice pin
+and each register on an upper net of the tree a chain of its own, and each
+leaf of the ungated tree more than 30 ps past that percentile moves onto a tree
+net within 60 um whose arrival brings it nearest to it. On the trial of record
+17 (run 24) that took the top's registers from 615 to 918 ps (10th to 90th
+percentile 740 to 801 ps) to 767 to 842 ps (787 to 823 ps), and the slices'
+registers from 682 to 727 ps to 787 to 819 ps, with 136 delay buffers and 12
+leaves moved. The clock gates' registers are balanced in the same way; the
+first tree stage gave each gate delay buffers of its own, measured before the
+repeaters went in, and aimed them at arrivals up to 200 ps too late.
 
 Each reset is registered in its own domain before use, but the port ready and
 valid registers are cleared at the first edge that samples the reset pin low,

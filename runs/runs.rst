@@ -252,7 +252,7 @@ placed instances where the stage is placement.
    * - 20
      - e99ac76
      - rtc_slice
-     - ``make signoff`` from an empty build folder, first attempt: clock tree, then the route stage stopped in hold repair (RSZ-0060)
+     - ``make signoff`` from an empty build folder, first attempt: clock tree, then the route stage stopped in hold repair (RSZ-0060); its restart at 05f345f reached the slice's ECO and was lost when the machine was replaced
      - +40.5 (after the tree)
      - 0
      - +8.5 (FF)
@@ -273,3 +273,39 @@ placed instances where the stage is placement.
      - 195,438
      - 59,715
      - `16 <records/16-r4-pins-and-bands.rst>`_
+   * - 22
+     - 5d06880
+     - rtc_slice
+     - ``make signoff THREADS=8`` from an empty build folder on a new machine (brought to ad09515, which changes only the top's tree stage, while the slice was built): the slice through detailed routing (0 violations) and its final stage, ECO running at this landing
+     - +35.5 (final, flow's extraction)
+     - 0
+     - +17.4 (FF)
+     - --
+     - 0
+     - 18,472
+     - 35,777
+     - `17 <records/17-top-clock-balance.rst>`_
+   * - 23
+     - c872c5b
+     - kopje_rtc
+     - tree stage with clk balanced at SS, then the route stage's global route alone (trial; slice views from run 22's clock tree)
+     - -154.0 (after the tree); -271.3 (global route)
+     - -5,704
+     - +3.2 (FF)
+     - 4,850 (10-iteration global route)
+     - --
+     - 195,438
+     - 59,774
+     - `17 <records/17-top-clock-balance.rst>`_
+   * - 24
+     - ad09515
+     - kopje_rtc
+     - tree stage with a delay chain for each register on an upper tree net (trial, run 23's placement, 4 threads)
+     - -154.0 (after the tree)
+     - -5,654
+     - +3.9 (FF)
+     - --
+     - --
+     - 195,438
+     - 59,774
+     - `17 <records/17-top-clock-balance.rst>`_

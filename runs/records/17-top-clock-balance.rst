@@ -167,6 +167,33 @@ With 801 ps of insertion at SS and 493 ps at FF, the SDC's 5% derates also
 take about 50 ps from every short path whose launch and capture part near the
 root, which a scan input between branches is.
 
+The global route of the balanced tree
+-------------------------------------
+
+The route stage's global route alone (10 congestion iterations, the worst
+tenth of the nets first, the stage's M6 capacity over the slices) was run on
+the tree stage's database with the balance and leaf moves (6 threads, 41
+minutes), with a scratch copy of the route stage that stops after the global
+route:
+
+=======================  ===============  ===============  ===============
+figure                   run 17           record 16 trial  this trial
+=======================  ===============  ===============  ===============
+slice pins               packed           packed           spread
+far columns' bands       middle           outer            outer
+overflow                 22,035           11,326           4,850
+of it, M6                14,040           5,616            3,214
+wiring                   2.109 m          2.187 m          2.200 m
+setup at SS (TNS)        -271.2 (-12.7)   -310.0 (-96.1)   -271.3 (-28.7)
+=======================  ===============  ===============  ===============
+
+(TNS in ns.) The worst setup endpoints on the global route are
+``u_slice5/tin_drop`` (-271.3 ps) and ``u_cout_fifo0.out_n_q`` (-242.6 ps and
+below). Hold on the global route reads -125.6 ps at scan inputs in
+``u_counters`` (``tiles_in``, ``tiles_dropped``), which the route stage's hold
+repair would take up; it was not run here. The overflow is the lowest so far,
+but not zero, so detailed routing was not started.
+
 Not done
 --------
 
@@ -174,5 +201,6 @@ Not done
   well (a padded branch against a wire branch), less insertion delay, and
   scan chains ordered by tree branch are the candidates; none was tried.
 - The port paths above need their budgets or their logic looked at.
-- The global route, detailed routing and sign-off of this tree: run 22 builds
-  the top with this tree stage once its slice is finished.
+- Detailed routing and sign-off of this tree, and a global route without
+  overflow: run 22 builds the top with this tree stage once its slice is
+  finished.

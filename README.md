@@ -19,8 +19,16 @@ command has judged most of it. Its global route now sees the free M6 tracks
 over the slices (overflow 22,035, down from 593,774), but the buses still
 converge on the band round the channel between the rows (finding R4), where
 three detailed-route passes left 28,212 violations. Its timing is not repaired
-after the tree (setup -293.5 ps at SS, hold -135.3 ps at FF). Every open item
-is listed in `signoff/pending`, with its figure and cause.
+after the tree (setup -293.5 ps at SS, hold -135.3 ps at FF). Since then the
+floorplan has been changed for finding R4 (record 16), and the top's tree
+stage balances `clk` after its long nets get their repeaters (record 17): on a
+trial placement of the new floorplan the tree stage ends with hold met at SS
+and FF (+13.3 and +3.9 ps) and setup at -154.0 ps, worst on port paths,
+against -62.6 ps of hold and -161.9 ps of setup on the same placement with the
+clock gates' own delay step, and a ten-iteration global route of it overflows
+by 4,850 (22,035 in run 17). Neither change has been through detailed routing
+or the sign-off command yet. Every open item is listed in `signoff/pending`,
+with its figure and cause.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
 `rtl/` need a reason from a report, a review finding or a failing test, given
@@ -28,7 +36,7 @@ in the commit message. The freeze's one change guards the packer's assertion
 until reset has been seen, which synthesis removes but which still changes how
 ABC maps the slice, so run 19's layout comes from the RTL before the freeze.
 Both levels are being built again from the frozen RTL by `make signoff` (run
-20, see below), with a new floorplan for finding R4: the slice's buses spread
+22, see below), with a new floorplan for finding R4: the slice's buses spread
 over its west and east edges, and the far columns' buses moved to the outer
 bands of the top's strips. On the placed top, a three-iteration global route
 overflows by 23,735 with both changes against 53,164 on run 17's placement
@@ -48,7 +56,7 @@ overflows by 23,735 with both changes against 53,164 on run 17's placement
 | slice cells | plan 27,000; bar 81,000 | 35,870 synthesized | run 15 |
 | top cells | plan 16,000; bar 48,000 | 35,453 synthesized | run 16 |
 | slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | run 15 |
-| top outline | about twice as wide as tall, channels at most 12 um | die 662.256 x 295.38 um, core 660.096 x 293.22 um, channels 12.0 um | run 16 |
+| top outline | about twice as wide as tall, channels at most 12 um | die 662.256 x 295.11 um, core 660.096 x 292.95 um, channels 12.0 um (run 17: 295.38 um high) | run 23 |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | run 15 |
 | clock-pin slew at TT | at most 60 ps | slice 39.0 ps at register pins (sign-off); own check of every tree pin passes | run 19 |
 | SLVT share | at most 35% | slice 0.2% | run 19 |
@@ -121,12 +129,17 @@ sign-off command on each level (`signoff run signoff/rtc_slice.toml`, then
 `signoff/kopje_rtc.toml`) and the project's own checks
 (`scripts/signoff_checks.sh`, described in `doc/checks.rst`). It takes about
 ten hours, longer than a working session, and resumes at the stage that was
-cut off. Run 20 is the first such run, `make signoff THREADS=10` in a clean
+cut off. Run 20 was the first such run, `make signoff THREADS=10` in a clean
 clone with an empty build folder. Its first attempt, at e99ac76, stopped in the
-slice's route stage on the resizer's buffer limit during hold repair. It was
-started again at 05f345f, whose hold repairs go on past that limit and which
-carries the new floorplan for finding R4. Both sign-off runs in `make
-signoff` record their figures in `runs/signoff.csv`.
+slice's route stage on the resizer's buffer limit during hold repair; its
+restart at 05f345f reached the slice's ECO and was lost when the machine was
+replaced. Run 22 is the same on the new machine (`make signoff THREADS=8`),
+started at 5d06880 and brought to ad09515, which changes only the top's tree
+stage, while the slice was being built. By this commit it had taken the slice
+through detailed routing (0 violations) and its final stage (setup +35.5 ps at
+SS, hold +17.4 ps at FF, on the flow's own extraction) and was in the slice's
+ECO; the top and the sign-off runs were still to come. Both sign-off runs in
+`make signoff` record their figures in `runs/signoff.csv`.
 
 ## Figures come from
 
