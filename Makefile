@@ -92,21 +92,26 @@ build/%/5_1_cts.odb: build/%/.cts.md5
 
 # Global and detailed route
 # ROUTE_CONGESTION_ITERATIONS, ROUTE_END_ITERATION and ROUTE_HOLD_MARGIN, when given, stand in for the
-# level's settings, and ROUTE_REPAIR=0 skips the repair on the global route
+# settings of the level that LEVEL names, and ROUTE_REPAIR=0 skips its repair on the global route. They
+# apply to that level alone: the top's limits once rebuilt the slice's route stage with them, since
+# make top-final checks the slice's stages too (run 22).
 ROUTE_CONGESTION_ITERATIONS ?=
 ROUTE_END_ITERATION ?=
 ROUTE_HOLD_MARGIN ?=
 ROUTE_REPAIR ?=
-route_limits = $(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN)$(ROUTE_REPAIR),--text \
-  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN) repair=$(ROUTE_REPAIR)")
+route_limits = $(if $(filter $(1),$(LEVEL)),$(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN)$(ROUTE_REPAIR),--text \
+  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN) repair=$(ROUTE_REPAIR)"))
+# make puts command-line variables into every recipe's environment, so the other level gets them blank
+route_env = $(if $(filter $(1),$(LEVEL)),ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
+  ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_REPAIR=$(ROUTE_REPAIR),\
+  ROUTE_CONGESTION_ITERATIONS= ROUTE_END_ITERATION= ROUTE_HOLD_MARGIN= ROUTE_REPAIR=)
 
 build/%/.route.md5: build/%/5_1_cts.odb FORCE
 	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
-	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(route_limits)
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(call route_limits,$*)
 
 build/%/5_2_route.odb: build/%/.route.md5
-	ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	  ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_REPAIR=$(ROUTE_REPAIR) $(call openroad,$*,flow/route.tcl,5_2_route)
+	$(call route_env,$*) $(call openroad,$*,flow/route.tcl,5_2_route)
 
 # Fill, extraction, final timing, hand-off files and GDS
 # The top's GDS takes in the slice's GDS, by default from the stage that its views come from. With views
@@ -192,7 +197,7 @@ top_route_limits = ROUTE_CONGESTION_ITERATIONS=10 ROUTE_END_ITERATION=2 ROUTE_RE
 signoff:
 	$(MAKE) eco LEVEL=rtc_slice THREADS=$(THREADS)
 	$(MAKE) slice-views SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS)
-	$(MAKE) top-final SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS) $(top_route_limits)
+	$(MAKE) top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final THREADS=$(THREADS) $(top_route_limits)
 	THREADS=$(THREADS) scripts/signoff_checks.sh
 
 clean:

@@ -276,7 +276,7 @@ placed instances where the stage is placement.
    * - 22
      - 5d06880
      - rtc_slice
-     - ``make signoff THREADS=8`` from an empty build folder on a new machine (brought to ad09515, which changes only the top's tree stage, while the slice was built): the slice through detailed routing (0 violations) and its final stage, ECO running at this landing
+     - ``make signoff THREADS=8`` from an empty build folder on a new machine (brought to ad09515, which changes only the top's tree stage, while the slice was built): the slice through detailed routing (0 violations), its final stage, its ECO (0 violations) and views; stopped when ``make top-final`` began to route the slice again with the top's routing limits (Makefile fixed)
      - +35.5 (final, flow's extraction)
      - 0
      - +17.4 (FF)

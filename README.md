@@ -115,8 +115,8 @@ go to `build/`, which is not kept in git. The top can start from the slice's
 clock-tree views (`SLICE_VIEWS_FROM=5_1_cts`) with its GDS taken from the
 slice's final layout (`SLICE_GDS_FROM=eco/6_final`), and
 `ROUTE_CONGESTION_ITERATIONS`, `ROUTE_END_ITERATION`, `ROUTE_HOLD_MARGIN` and
-`ROUTE_REPAIR=0` on the command line cut a run's routing short or skip its
-repair on the global route. Run 17 was made with
+`ROUTE_REPAIR=0` on the command line cut the routing of the level that
+`LEVEL` names short or skip its repair on the global route. Run 17 was made with
 
     make slice-views SLICE_VIEWS_FROM=eco/6_final slice_views_source=
     make route LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final slice_views_source= THREADS=12 \
@@ -135,10 +135,13 @@ slice's route stage on the resizer's buffer limit during hold repair; its
 restart at 05f345f reached the slice's ECO and was lost when the machine was
 replaced. Run 22 is the same on the new machine (`make signoff THREADS=8`),
 started at 5d06880 and brought to ad09515, which changes only the top's tree
-stage, while the slice was being built. By this commit it had taken the slice
-through detailed routing (0 violations) and its final stage (setup +35.5 ps at
-SS, hold +17.4 ps at FF, on the flow's own extraction) and was in the slice's
-ECO; the top and the sign-off runs were still to come. Both sign-off runs in
+stage, while the slice was being built. It took the slice through detailed
+routing (0 violations), its final stage (setup +35.5 ps at SS, hold +17.4 ps at
+FF, on the flow's own extraction), its ECO (0 detailed-route violations) and
+its views. `make top-final` then began to route the slice again with the top's
+routing limits, which its command line gave every level's route stage, and run
+22 was stopped there. The limits now apply only to the level that `LEVEL`
+names, and `make signoff` names the top. Both sign-off runs in
 `make signoff` record their figures in `runs/signoff.csv`.
 
 ## Figures come from
