@@ -36,10 +36,15 @@ check() {
 # stopped building while eleven other checks ran beside it (run 17) and built alone. RELEASE=1 applies the
 # release bars instead, under which an open item fails. That run compares its figures with the record, so
 # it cannot write them, and it follows a recording run.
+# SIGNOFF=0 leaves the command out and runs our own checks on the sign-off folders that are there.
 mode=(--record)
 [ "${RELEASE:-0}" = 1 ] && mode=(--release)
-check rtc_slice signoff_rtc_slice signoff run signoff/rtc_slice.toml "${mode[@]}" -j "$threads"
-check kopje_rtc signoff_kopje_rtc signoff run signoff/kopje_rtc.toml "${mode[@]}" -j "$(( threads < 8 ? threads : 8 ))"
+if [ "${SIGNOFF:-1}" = 1 ]; then
+  check rtc_slice signoff_rtc_slice signoff run signoff/rtc_slice.toml "${mode[@]}" -j "$threads"
+  check kopje_rtc signoff_kopje_rtc signoff run signoff/kopje_rtc.toml "${mode[@]}" -j "$(( threads < 8 ? threads : 8 ))"
+else
+  summary+=("skip  signoff (SIGNOFF=0)")
+fi
 
 # The slice's final layout is the one after its ECO
 slice=build/rtc_slice/eco
