@@ -19,7 +19,11 @@ set pin_corner_avoidance 2.0
 set macro_halo 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set column_channel 12.0
+# The column channels hold each pair's column and merge registers, and the pair's tile-in and coded-out
+# wiring crosses between the rows inside them: about 600 nets a channel against about 540 vertical tracks
+# in 12 um, which overflowed the global route by 8,808 (record 25). One more M7 pitch keeps every slice on
+# the top's M7 grid and brought the overflow to 524.
+set column_channel 22.752
 set row_channel 12.0
 set edge_channel 4.32
 set strip_min_width 10.0
