@@ -10,7 +10,8 @@ finding, its fix and the test or run that covers it. The test names are runs
 of the top-level testbench (``test=NAME``), of the slice testbench
 (``slice:NAME``) or flow runs. A run counts as covered where it passes in the
 sign-off command's bench check of its level. Findings Q1 to Q9 were raised
-with the closure work after run 24.
+with the closure work after run 24. Finding C1 came from the closure runs
+(record 25) and changed the plan's column channels.
 
 State is one of: *covered* (the named test or run exists and passes),
 *failing* (it exists and fails; listed in ``signoff/pending``), *open* (the
@@ -340,3 +341,21 @@ Findings
        ``bench_pack_lanes`` 8 in run 17's sign-off figures). A Verilator lint
        of ``rtc_slice`` at 6 and at 7 stops on the check in ``rtc_pack``
      - covered
+   * - C1
+     - Each pair's tile-in column register drives the pins of both of its
+       slices and the merge registers take both slices' coded-out data, so
+       this wiring crosses between the rows inside the pair's column channel:
+       587 to 626 nets a channel in run 32's placement, against about 540
+       vertical tracks that the router has in 12 um. The plan's cut table
+       counts only the vertical cuts across the die.
+     - high
+     - Column channels of 22.752 um, one more M7 pitch, so that the slices
+       stay on the top's M7 grid (0f67a42). The die becomes 705.456 x 295.11
+       um, within the outline goal. The channel between the rows stays a plain
+       12 um channel.
+     - Placed global route of run 32's synthesized top: 8,808 with 12 um
+       channels (run 39), 524 with 22.752 um (run 42); slice pins over the
+       whole edges 7,168 (run 40) and repeaters moved along their nets 13,653
+       (run 41) (record 25). The top built with them (run 43) is not yet
+       routed
+     - open

@@ -14,8 +14,8 @@ The block is not signed off yet. The slice's layout of run 33 (run 25's build
 with the port-register clock ECO, f5532e9) passes every check of the sign-off
 command (run 35) and our own slice checks. The top of run 32 (a215a57) was
 routed with its global route still overflowing and its detailed route cut to
-the first pass, and it fails sign-off on routing, timing, electrical rules and
-LVS among others (run 36, record 24). Each figure here names the run that made
+the first pass, and it fails sign-off with the release bars on routing, DRC,
+LVS, slack, clocks and electrical rules (run 38, record 24). Each figure here names the run that made
 it, using the numbers of the run table (*Runs*). Figures that come from an
 older run or a trial say so. Where this chapter and the release note differ,
 the release note holds the later figure.
@@ -33,6 +33,13 @@ outline limit          at most 219,300 um2 (about twice as wide     locked goal
                        as tall)
 slice die              138.528 x 133.344 um                         run 22
 =====================  ===========================================  ==================
+
+After release 1.0 the column channels grow from 12 um to 22.752 um (0f67a42,
+record 25), because each pair's wiring crosses between the rows inside its
+column channel and 12 um did not hold it. The next top is therefore 705.456 x
+295.11 um (208,187 um2, run 42's floorplan) with its columns 161.28 um apart,
+and the figures below that depend on the width (pin positions along the north
+and south edges, bump count) change with it.
 
 Coordinates in this chapter are in the frame of the block, with the origin at
 the lower-left corner of the die and the block in R0. The slices stand in two
@@ -126,18 +133,16 @@ their drops add. A slice gets 1%, and the top's grid gets 2%.
 =========  ======  ==========================================  ==========================
 level      limit   result                                      run
 =========  ======  ==========================================  ==========================
-rtc_slice  1%      0.81% on VDD, 0.64% on VSS                  run 26
-kopje_rtc  2%      2.47% on VDD, 2.60% on VSS                  run 17, fails
-sum        3%      3.28% on VDD, 3.24% on VSS                  runs 26 and 17
+rtc_slice  1%      0.77% on VDD, 0.64% on VSS                  run 35
+kopje_rtc  2%      1.23% on VDD, 1.21% on VSS                  run 38
+sum        3%      2.00% on VDD, 1.85% on VSS                  runs 35 and 38
 =========  ======  ==========================================  ==========================
 
-The worst VDD node of run 17 (17.3 mV) lies at 476.2/211.4 um and the worst
-VSS node (18.2 mV) at 467.6/135.5 um, at rail ends in the column channels.
-The top's grid now feeds those rail ends with narrow M7 straps and has wider
-M8 and M9; our own analysis of a trial placement reads 1.04% on VDD and 0.96%
-on VSS with it against 2.51% and 1.57% before (record 19), which would bring
-the sum under 3%. The sign-off command has not judged that grid yet. The
-slice's analysis draws the SRAMs' current at the estimates given below, so the
+The top's worst nodes of run 38 lie in the north strip (8.61 mV on VDD at
+550.6/286.5 um and 8.44 mV on VSS at 555.4/287.3 um). Run 17, with the older
+grid, had read 2.47% and 2.60% at rail ends in the column channels. The grid
+now feeds those rail ends with narrow M7 straps and has wider M8 and M9
+(record 19). The slice's analysis draws the SRAMs' current at the estimates given below, so the
 IR figures are estimates.
 
 Clocks
@@ -211,11 +216,23 @@ corner (our skew check).
      - 50.4 to 96.9 ps apart
      - not recorded
      - run 17, fails (limit 50 ps)
+   * - top, mean clock arrival at the port registers
+     - 900.9 ps
+     - 559.5 ps
+     - run 38 (run 32's layout; 683.2 ps at TT)
+   * - port registers from that mean
+     - up to 67.2 ps
+     - up to 53.8 ps
+     - run 38, fails (limit 50 ps)
+   * - ``clk_axi`` ahead of ``clk`` at crossing pairs
+     - 63.7 to 114.2 ps
+     - 82.4 to 118.9 ps
+     - run 36's own checks, fails (limit 50 ps)
 
 Because the port budgets count from the mean clock arrival at the block's
 registers, a port's timing inside the block starts about 0.8 ns after the
 ``clk`` pin at SS. The chip's budgets for these ports must allow for this
-insertion, which differs by corner. No TT figure has been recorded.
+insertion, which differs by corner.
 
 Resets
 ------
@@ -383,8 +400,8 @@ hierarchy, and it misses on run 17 (see below).
 Open items
 ----------
 
-The open items are the rows of ``signoff/pending`` at release 1.0, each with
-its figure and the run or record that gave it.
+The open items are the rows of ``signoff/pending`` after release 1.0 (runs
+36 to 43), each with its figure and the run or record that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -393,33 +410,22 @@ its figure and the run or record that gave it.
    * - key
      - figure
    * - ``kopje_rtc:routing``
-     - run 32 (a215a57): the detailed route's first pass alone (end iteration
-       0; its iterations took about 50 minutes each on 10 threads) left 47,088
-       violations (10,000 shorts and 10,000 end-of-line keep-outs, the report
-       stopping each kind at 10,000; 10,262 on M6, 9,909 on M2), half of them
-       (24,695) between y = 100 and 200 um round the channel between the rows,
-       where the global route overflowed by 8,933 (record 24); run 17's three
-       passes had left 28,212
-   * - ``kopje_rtc:ir``
-     - static drop 2.47% on VDD (17.3 mV at wire29320, 476.2/211.4 um) and
-       2.60% on VSS (18.2 mV at clkbuf_3_4_1_clk_regs, 467.6/135.5 um) against
-       2% (run 17, bump array as power.sources); traced on run 24's trial
-       (record 19): the rails of the strips and channels ended up to 11.8 um
-       past their net's last M7 strap and carried the largest share; the grid
-       of 264e1a3 (narrow M7 straps at rail ends, M7 starting with the net that
-       fits, M8 2.0 um on 10.8 um, M9 2.0 um) takes the trial's drop from 2.51%
-       to 1.04% (VDD) and 1.57% to 0.96% (VSS) in our own analysis; the sign-
-       off command's ir check waits for a routed top
+     - run 38 (the sign-off command on run 32's layout, a215a57): 46,273 router-
+       rule violations in 41 rules (17,522 end-of-line keep-outs, 12,127 shorts,
+       7,425 metal spacings, 5,493 cut spacings) and 7,935 shorts between nets,
+       from a detailed route cut to its first pass (47,088 in the flow's count)
+       because the global route overflowed by 8,933 (record 24); the overflow
+       comes from about 600 nets in each column channel that cross between the
+       rows inside it, against about 540 vertical tracks there (record 25)
    * - ``kopje_rtc:drc``
-     - 20 of the deck's rules fail in the windows that sign-off draws (for
-       example M4.S.2 at 842 places and M5.S.2 at 316; the first places listed
-       lie in the west strip), beside 448,431 markers of the 22 rules that
-       stock blocks break too; the detailed route left 28,212 violations (run
-       17)
+     - run 38 on run 32's layout: 23 of the deck's 26 rules that sign-off draws
+       fail in its windows, 66,874 markers in all, most of them V6 spacing
+       (58,796) and the M4 to M6 spacing and bend rules; the first places listed
+       lie in the west strip and the bands round the channel between the rows,
+       where the detailed route left its violations
    * - ``kopje_rtc:lvs``
      - 2,016 shorts between nets (clk, and VDD to VSS among them) in run 32's
-       GDS (run 36), from the detailed route's 47,088 violations; run 17 had
-       753
+       GDS (run 36), from the detailed route's 47,088 violations; run 17 had 753
    * - ``kopje_rtc:slack``
      - run 36 on run 32's layout, not repaired after the tree because the route
        stage's repair stalls on the overflowing global route (run 34, record
@@ -428,69 +434,82 @@ its figure and the run or record that gave it.
        u_slice5/tin_drop over unrepaired long nets through the shorted band;
        hold -32.7 ps at FF on 216 endpoints (u_regs.ctrl_max_sectors[2] to
        u_counters.cfg_max_sectors[2]), in both modes; after the tree stage the
-       top stood at -114.2 ps with hold met, worst tin2_addr[6] behind nine
-       hold buffers whose hold at FF then stands at +82.1 ps, padding that
-       comes from the derates on 800 ps of insertion against a reference
-       register and that overshoots (record 24)
+       top stood at -114.2 ps with hold met, worst tin2_addr[6] behind nine hold
+       buffers whose hold at FF then stands at +82.1 ps, padding that comes from
+       the derates on 800 ps of insertion against a reference register and that
+       overshoots (record 24)
    * - ``kopje_rtc:clocks``
-     - run 17: port registers up to 171.5 ps from the mean clock arrival at SS
-       (941 of 2,520 over the 50 ps limit; 135 at TT, 71 at FF), worst
-       u_reset_pipe.root_q_reg at 686 ps against a mean of 857.5 ps; clock-pin
-       slew 88.6 ps at TT at u_merge2.sector_valid_reg/CLK against 60 ps; the
-       tree was balanced against the placement estimate and not again after
-       routing; the tree stage now repairs the tree's long nets before it
-       measures anything and balances clk at SS to the 90th percentile of the
-       register arrivals (record 17): on the trial placement the top's
-       registers went from 740.1-800.7 ps (10th-90th percentile, max 918.4) to
-       787.2-823.4 ps (max 842.1) and the slices' from 682-727 ps to 787-819
-       ps; not yet routed or judged by sign-off
+     - run 38 on run 32's layout: port registers up to 67.2 ps from the mean
+       clock arrival at SS (66 of 2,524 over the 50 ps limit), 58.8 ps at TT
+       (15) and 53.8 ps at FF (7), worst u_cout_fifo0.last_accepted[1] at SS and
+       u_merge1.column_data_n_q[186] at TT and FF (run 17: 171.5 ps, 941 over);
+       the route was not repaired after the tree, and the tree was balanced on
+       the placement estimate
    * - ``kopje_rtc:electrical``
      - run 36: slew over 320 ps at 1,987 pins at SS (1,393 at TT, 1,362 at FF)
        in both modes, worst 0.942 ns at u_steer2.column_data_n_q[222]_reg/D and
        0.882 ns at scan_en_tree_0_517/A, on nets of the band that run 32's
-       detailed route left shorted and detoured and that the skipped route-
-       stage repair would have buffered
+       detailed route left shorted and detoured and that the skipped route-stage
+       repair would have buffered
+   * - ``kopje_rtc:record``
+     - runs/signoff.csv holds the top's figures of run 17; run 36, the recording
+       run on run 32's layout, stopped with its session before it wrote them, so
+       run 38 compares run 32's setup (-775.5 ps), hold (-32.7 ps) and wire
+       length (1.975 m) with run 17's
+   * - ``kopje_rtc:levels``
+     - run 38 read the slice's sign-off folder of the build that run 32 was made
+       in, run 31 on run 25's layout, which failed its clocks check; the slice
+       signed off in run 37 is run 33's layout (f5532e9), and no top has yet
+       been built on it
    * - ``top_fences``
      - 66 of 30,260 fenced top cells end just outside their fence after
        legalization (scripts/check_floorplan.tcl, run 8)
    * - ``r4_cut_count``
-     - 1,572 to 1,662 nets cross each vertical cut by net extent (run 7)
-       against the specification's 1,188 to 1,312; the top's global route is
-       not yet clean
+     - 1,572 to 1,662 nets cross each vertical cut by net extent (run 7) against
+       the specification's 1,188 to 1,312; the cut that overflowed is the
+       crossing between the rows inside each column channel (record 25), and the
+       top's global route with 22.752 um column channels (run 42, 524) is not
+       yet clean
    * - ``clock_slew_script``
-     - the top misses at TT on run 17 (43 tree pins and one register pin over
-       60 ps, worst 292.6 ps; see top_scripts); the slice passes on run 19
+     - the top misses at TT on run 32 (run 36's own checks: 86 tree pins over 60
+       ps in both modes, worst wire34070/A at 140.2 ps and the
+       clkbuf_leaf_*_clk_regs inputs at 131.9 to 138.6 ps); the slice passes on
+       run 33 (run 35)
    * - ``flat_timing``
-     - run 17 with the slices' run-19 extraction: setup -312.6 ps at SS on 815
-       endpoints in func, hold -135.3 ps at FF on 548 endpoints (func) and
-       -131.1 ps on 54 (shift); the top's own timing is not repaired after the
+     - run 36's own checks on run 32's layout with the slice's run-31
+       extraction: setup -863.7 ps at SS on 1,563 endpoints, -528.1 ps at TT
+       (86) and -356.3 ps at FF (16) in func; hold -32.7 ps at FF (321 endpoints
+       in func, 18 in shift) and -2.8 ps at TT (2); and in every corner and mode
+       2 driven nets of the top without parasitics, wholly or in part, which the
+       check counts as a miss; the top's own timing is not repaired after the
        tree
    * - ``top_scripts``
-     - run 17: scan shift through all 9 chains, cell mix and the bump array
-       pass; clock skew misses at the clk and clk_axi crossing registers (50.4
-       to 96.9 ps at SS and up to 51.8 ps at TT, against 50; at the clock-tree
-       stage the two trees stood 29 ps apart there), and clock slew at TT at 43
-       tree pins (worst 292.6 ps at wire33423/A) and one register pin (88.6 ps
-       at u_merge2.sector_valid_reg/CLK), against 60 ps; not yet traced
+     - run 36's own checks on run 32's layout: scan shift through all 9 chains,
+       the four-state run, cell mix and the bump array pass; clock skew misses
+       at the crossing registers (clk_axi's 63.7 to 114.2 ps ahead of clk's at
+       SS, 71.3 to 112.8 at TT, 82.4 to 118.9 at FF, against 50; the tree stage
+       had put them 43 ps ahead), clock slew at TT (clock_slew_script), flat
+       timing (flat_timing) and stage margins (stage_margins)
    * - ``top_route``
-     - the top's global route overflows: 22,035 in run 17; with M6 over the
-       slices counted row by row (record 21) 7,430 on run 24's tree (run 27),
-       7,129 placed (run 28), 7,054 with edge strips (run 29) and 8,933 on run
-       32's tree, 98% of it in the three column channels and 25 um either side
-       near the slices' pins; attempts: pins spread and far bands outside
-       (record 16), true M6 capacity (record 21), edge strips (record 21); at
-       this overflow the route stage's repair stalls (run 34) and a detailed-
-       route iteration takes about 50 minutes (run 32); next: slice pins over
-       the whole west and east edges, a slice change
+     - the top's global route overflowed by 22,035 in run 17 and, with M6 over
+       the slices counted row by row (record 21), by 7,054 to 8,933 (runs 27 to
+       32), in the three column channels and beside them; cause (record 25):
+       each pair's tile-in and coded-out wiring, 587 to 626 nets a channel,
+       crosses between the rows inside its 12 um column channel, which gives the
+       router about 540 vertical tracks; attempts: pins spread and far bands
+       outside (record 16), true M6 capacity and edge strips (record 21), slice
+       pins over the whole edges (run 40, 7,168) and repeaters moved along their
+       nets (run 41, 13,653); column channels of 22.752 um (0f67a42) bring the
+       placed top's global route to 524 (run 42); the top built with them (run
+       43) is not yet routed, and the route settings still allow congestion and
+       keep violations
    * - ``stage_margins``
      - slice passes (run 35 on run 33's layout: placement +3.6, tree +23.4,
-       global route -8.1 and final +1.7 ps from the signed-off mean of the
-       worst 1,000 endpoints; run 31 had missed at the tree by 0.8 ps); top
-       (run 17): placement +146.7 ps, tree +13.3, global route -0.5 and final
-       +0.0 ps; on run 24's trial the placement mean reads 105.9 ps and the
-       tree stage's before its repair 20.6 ps, so the gap comes from the built
-       tree; the top's placement allowance of 110 ps was used in run 32, whose
-       own checks had not ended at release
+       global route -8.1 and final +1.7 ps from the signed-off mean of the worst
+       1,000 endpoints); the top misses on run 32's layout (run 36's own checks:
+       placement +143.5, tree +112.7, global route +78.5 and final +0.0 ps),
+       because run 32's detailed route detoured the nets of the overflowing band
+       and the route stage's repair, which would have buffered them, was skipped
    * - ``mutant_survivors``
      - slice survivors 2 (descriptor count, needs eight waiting descriptors; a
        whole-slice proof was not decided in 30 minutes) and 12 (packer queue of
@@ -502,12 +521,9 @@ its figure and the run or record that gave it.
        measured: the slice to its ECO and views took 4 h 50 min on 8 threads
        (run 25), the top from synthesis to its tree 35 minutes and its ten-
        iteration global route 45 minutes on 10 threads, one detailed-route pass
-       46 minutes and each iteration about 50 (run 32), the top's sign-off
-       about 90 minutes on 8 (run 36), so it does not fit in six hours while
-       the top's global route overflows; the top's route settings still allow
-       congestion and keep violations (route_allow_congestion,
+       46 minutes and each iteration about 50 (run 32), the top's sign-off 2 h
+       30 min on 8 (run 38), and the placed top's global route with 22.752 um
+       column channels 43 minutes on 7 (run 42), so it does not fit in six hours
+       while the top's global route overflows; the top's route settings still
+       allow congestion and keep violations (route_allow_congestion,
        route_keep_violations, route_end_iteration 12)
-
-The design review lists the findings on the flow behind several of these as
-Q1 to Q9 (*Design review*, Findings). One more item is open for
-integration: scan capture is not constrained.

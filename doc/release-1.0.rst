@@ -5,8 +5,9 @@ Release 1.0 hands Kopje-RTC to chip integration as a hard block, ``kopje_rtc``,
 built from the RTL frozen at 1ae43b8 with the one later change to the
 coded-out buffer's clock-gate enable (f2122a9). The slice is signed off: the sign-off command with the release bars passes
 run 33's layout (run 37, SIGNOFF PASS). The block as a whole is not signed
-off, since its top (run 32) fails routing, timing, electrical rules and LVS
-and is judged in run 36.
+off: the sign-off command with the release bars fails its top (run 32's
+layout, run 38, SIGNOFF FAIL) on routing, DRC, LVS, slack, clocks and
+electrical rules.
 
 What 1.0 contains
 -----------------
@@ -30,19 +31,20 @@ Figures
 -------
 
 =================================  ===========================  ==========================
-figure                             rtc_slice (runs 33, 35, 37)  kopje_rtc (runs 32, 36)
+figure                             rtc_slice (runs 33, 35, 37)  kopje_rtc (runs 32, 36, 38)
 =================================  ===========================  ==========================
-sign-off verdict                   PASS, release bars           not signed off
+sign-off verdict                   PASS, release bars           FAIL, release bars
 setup at SS                        +45.7 ps                     -775.5 ps, 1,551 endpoints
 hold at FF                         +13.5 ps                     -32.7 ps, 216 endpoints
-port registers from the mean, SS   36.5 ps                      not judged yet
-static IR drop, VDD / VSS          0.77% / 0.64%                not judged yet
+port registers from the mean, SS   36.5 ps                      67.2 ps, 66 over 50 ps
+static IR drop, VDD / VSS          0.77% / 0.64%                1.23% / 1.21%
 router violations                  0                            47,088
+DRC markers                        0                            66,874 in 23 rules
 global-route overflow              0                            8,933
 LVS                                clean                        2,016 shorts
 slew over 320 ps                   none                         1,987 pins at SS
 die                                138.528 x 133.216 um         662.256 x 295.11 um
-power on the workload              31.7 mW                      not judged yet
+power on the workload              31.7 mW                      313.2 mW
 =================================  ===========================  ==========================
 
 Timing rests on the SRAMs' typical-only views, so it is an estimate at SS and
@@ -58,6 +60,8 @@ and the integration notes list them. The top's are the large ones. Its global
 route overflows by 8,933 at the pin band beside the column channels, so the
 route stage's repair stalls and a detailed-route iteration takes about 50
 minutes, and the routed top keeps shorts, long unrepaired nets and slow
-slews. The next step is a slice whose pins spread over its whole west and east
-edges (record 24). ``make signoff`` has not run end to end, and slice mutant
+slews. The cause is the pairs' wiring that crosses between the rows inside the
+12 um column channels (record 25). Column channels of 22.752 um bring the
+placed top's global route to 524 (run 42), and a top built with them is under
+way after this release (run 43). ``make signoff`` has not run end to end, and slice mutant
 survivors 2 and 12 have neither a test nor a proof.

@@ -306,8 +306,9 @@ Slice
 The slice's outline comes from its synthesized area at 54% utilization, where
 utilization counts the scan netlist's standard cells and the three SRAMs over
 the core. It is 138.528 um wide and 133.344 um high (core 136.35 x 130.95 um),
-54.4% full at the floorplan. The width is 14 pitches of the top's M7 straps
-less the 12 um channel, so every copy sits on the same M7 grid, and the height
+54.4% full at the floorplan. The width and the top's column channel together
+make 15 pitches of the top's M7 straps (it was planned as 14 pitches less a
+12 um channel), so every copy sits on the same M7 grid, and the height
 is an odd number of half M6 pitches, so a mirrored copy keeps its M6 tracks.
 
 The input SRAM ``u_in_buf`` stands in the north-west corner, mirrored so that
@@ -338,19 +339,22 @@ top will.
 Top
 ~~~
 
-The top places the slices in two rows of four on a 662.256 x 295.11 um die
-(core 660.096 x 292.95 um; the floorplan of record 16, as record 17's trial
-built it; run 17's floorplan was 295.38 um high).
+The top places the slices in two rows of four on a 705.456 x 295.11 um die
+(208,187 um2, run 42's floorplan; the routed top of release 1.0 was 662.256 um
+wide, with 12 um column channels).
 Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) and
 slice ``2k+1`` in the south row (MX), so that both south pin edges face the
-12 um channel between the rows. Columns are 150.528 um apart with 12 um
-channels. A west strip of 19.3 um holds the tile-in port registers and the
+12 um channel between the rows. Columns are 161.28 um apart with 22.752 um
+column channels. The channel between the rows carries wiring only and stays a
+plain 12 um channel. The column channels also hold the pairs' column and merge
+registers, and their width comes from the wiring that crosses between the rows
+inside them (below). A west strip of 19.3 um holds the tile-in port registers and the
 steering, an east strip of 38.7 um the coded-out buffers and the metadata
 merge, and a north strip of 9 um the register block and counters. The strips
 are sized for 38% utilization of the logic fenced into them, because at 50%
 their M2 and M3 were over full in global routing.
 
-Each pair's column registers stand in fences 4.92 um wide beside its slices'
+Each pair's column registers stand in fences 10.296 um wide beside its slices'
 pin edges. A fence runs from the highest pin of the south slice across the
 channel between the rows to the highest pin of the north slice (both counted
 from the edge that faces the channel), with the tile-in column register and trackers beside
@@ -403,7 +407,8 @@ channels runs more than 10.752 um without a via (record 19).
 The supply comes from a flip-chip bump array over the die. Each bump has a
 16 um pad on an M9 strap of its own rail, so the bumps of one rail stand
 43.008 um apart across the straps and 43.2 um apart along them, with the VSS
-rows half a pitch from the VDD rows (112 VDD and 96 VSS bumps on the 662 um die). The sign-off IR
+rows half a pitch from the VDD rows (112 VDD and 96 VSS bumps on the 662 um die of
+release 1.0). The sign-off IR
 analysis is fed at three points 6 um apart on the strap under each pad.
 
 Each vertical cut between columns carries the tile-in buses of the pairs east
@@ -431,6 +436,17 @@ tracks serve its own logic. The top's global route is the check (review
 finding R4): with M6 counted this way it overflows in the column channels
 beside the slices' pins rather than along any cut, so the cut count is not
 what limits the routing (record 21).
+
+What limits it is the crossing between the rows (finding C1). Each pair's
+tile-in column register drives the pins of both of its slices, one in each row,
+and the merge registers take both slices' coded-out data, so this wiring runs
+vertically inside the column channel, past both edges of the channel between
+the rows. Run 32's placement has 587 to 626 such nets in each column channel.
+After the layer adjustments and the M7 straps a 12 um channel gives the router
+about 540 vertical tracks (M3, M5 and M7), and the global route overflowed by
+8,808 there and on M6 over the slices beside it. A 22.752 um channel gives
+about 1,030, and the same top's global route overflows by 524, spread thinly
+over the die (runs 39 and 42, record 25).
 
 Timing budgets
 --------------

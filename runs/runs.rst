@@ -444,7 +444,7 @@ placed instances where the stage is placement.
    * - 36
      - a215a57
      - kopje_rtc
-     - ``THREADS=8 scripts/signoff_checks.sh kopje_rtc`` on run 32's layout (scripts of 2a4fd75): the sign-off command with ``--record``, then the own checks
+     - ``THREADS=8 scripts/signoff_checks.sh kopje_rtc`` on run 32's layout (scripts of 2a4fd75): the sign-off command with ``--record`` stopped with its session after 19 checks (lvs, electrical and slack open, the rest passed) and wrote no record; the own checks ran afterwards with ``SIGNOFF=0`` (c4e200b, 3 threads): scan shift, four-state, cell mix and bump array pass, flat timing, clock skew at the crossing registers (up to 118.9 ps), clock slew at TT (86 tree pins, 140.2 ps) and stage margins (+143.5 ps at placement) fail
      - -775.5
      - -117,400
      - -32.7 (FF)
@@ -465,3 +465,75 @@ placed instances where the stage is placement.
      - 18,454
      - 35,774
      - `23 <records/23-slice-port-skew-eco.rst>`_
+   * - 38
+     - a215a57
+     - kopje_rtc
+     - ``signoff run signoff/kopje_rtc.toml --release -j 8`` on run 32's layout (scripts of c4e200b): SIGNOFF FAIL, 20 passed; routing, drc, lvs, slack, clocks, electrical fail, ir passes its bars (1.23% VDD, 1.21% VSS) and fails only on the stale pending row, levels reads run 31's slice folder, record compares with run 17's figures; 2 h 30 min
+     - -775.5
+     - -117,400
+     - -32.7 (FF)
+     - --
+     - 46,273 router rules, 7,935 shorts; 23 deck rules
+     - 195,438
+     - 70,233
+     - `24 <records/24-top-detailed-route.rst>`_
+   * - 39
+     - a215a57
+     - kopje_rtc
+     - ten-iteration global route of run 32's placement with the route stage's own settings (trial, 3 threads)
+     - --
+     - --
+     - --
+     - 8,808 (M6 5,769)
+     - --
+     - 195,438
+     - --
+     - `25 <records/25-top-channel-crossing.rst>`_
+   * - 40
+     - c4e200b
+     - kopje_rtc
+     - trial: floorplan to global route with a copy of the slice's abstract whose tile-in and coded-out pins are spread over the whole west and east edges (6 threads)
+     - -338.3 (placed)
+     - -33,740
+     - --
+     - 7,168 (M6 5,058)
+     - --
+     - 195,438
+     - --
+     - `25 <records/25-top-channel-crossing.rst>`_
+   * - 41
+     - c4e200b
+     - kopje_rtc
+     - trial: placement that moves cells out from over the slices along their nets (7,087 of 7,836 west or east), then global route (7 threads)
+     - -422.1 (placed)
+     - -30,438
+     - --
+     - 13,653 (M6 7,675)
+     - --
+     - 195,438
+     - --
+     - `25 <records/25-top-channel-crossing.rst>`_
+   * - 42
+     - c4e200b
+     - kopje_rtc
+     - trial: column channels of 22.752 um, floorplan to global route (7 threads)
+     - -367.3 (placed)
+     - -32,549
+     - --
+     - 524 (M6 451)
+     - --
+     - 208,187
+     - --
+     - `25 <records/25-top-channel-crossing.rst>`_
+   * - 43
+     - 0f67a42
+     - kopje_rtc
+     - ``make top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final THREADS=10`` on run 33's slice, with 22.752 um column channels and the route stage's own settings: running at landing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 208,187
+     - --
+     - `25 <records/25-top-channel-crossing.rst>`_

@@ -156,6 +156,32 @@ checks at a time, which run 17's had not::
                        fail hold/func/FF: -0.032675 ns (at least 0), u_regs.ctrl_max_sectors[2]_reg/QN to u_counters.cfg_max_sectors[2]_reg/D; 216 of 34743 endpoints miss
     PASS  mutants      2 of 2 items passed, 1364 s
 
+Run 36 stopped with its session after 19 checks, before drc, ir, clocks and
+routing had ended and before it wrote the record. The top's own checks then
+ran on their own (``SIGNOFF=0 THREADS=3 scripts/signoff_checks.sh kopje_rtc``,
+c4e200b). Scan shift through all nine chains, the four-state run, cell mix and
+the bump array pass. Flat timing reads -863.7 ps at SS, and hold -32.7 ps at
+FF. The crossing registers of ``clk_axi`` come 63.7 to 114.2 ps ahead of
+``clk``'s at SS (the tree stage had put them 43 ps ahead), 86 tree pins are
+over 60 ps of slew at TT (worst 140.2 ps), and the stage margins read +143.5,
++112.7, +78.5 and +0.0 ps from sign-off (doc/correlation.rst).
+
+Run 38 is the release run, ``signoff run signoff/kopje_rtc.toml --release -j
+8`` on the same layout (2 h 30 min)::
+
+    SIGNOFF FAIL kopje_rtc (not signed off): 20 passed; failed: routing, ir, drc, lvs, slack, clocks,
+      electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The grid of record 19 passes the IR bars on the routed top (1.23% on VDD and
+1.21% on VSS against 2%), so the ir check failed only on its stale pending
+row, now removed. Port registers lie within 67.2 ps of the mean arrival at SS
+(66 of 2,524 over 50 ps), against 171.5 ps in run 17. Routing counts 46,273
+rule violations and 7,935 shorts, and the deck 66,874 markers of 23 rules,
+most of them V6 spacing. The levels check read run 31's slice folder, which
+failed its clocks, because run 32 was built in that build folder on run 25's
+slice. The record check compared with run 17's figures, since run 36 never
+wrote run 32's.
+
 The top's views were built from this layout (``make views-kopje_rtc``), and
 each of its six stand-alone SDCs times within 0.0010 ps of the project SDC
 (worst setup -775.5 ps at SS in both).
@@ -164,8 +190,9 @@ What is left
 ------------
 
 The top's misses all lead back to the global route's overflow at the pin band,
-which the three recorded attempts did not remove (records 16 and 21). The
-remaining lever is the slice's pins spread over its whole west and east edges,
-so that the buses of a column channel enter it over the slices' full height,
-a slice change. The tree's insertion and the SDC's reference register (above)
+which the three recorded attempts did not remove (records 16 and 21). When
+this record was written the next lever was the slice's pins spread over its
+whole west and east edges. Record 25 judged it at global route and found the
+cause elsewhere, in the pairs' wiring that crosses between the rows inside the
+column channels. The tree's insertion and the SDC's reference register (above)
 come next.

@@ -20,7 +20,10 @@ own slice checks pass on it (run 35). The top (run 32, built at a215a57
 on run 25's slice views, the last top before the release) was routed with its
 global route still overflowing (8,933) and its detailed route cut to the first
 pass, so it leaves 47,088 router violations and -775.5 ps of setup at SS in
-the flow's own extraction. The sign-off command judged it in run 36 (record 24), which had not finished every check when this release was written: of the checks done, lvs, electrical and slack are open and the rest pass (mutants, gatesim, equivalence, grid, power among them). The release note (`doc/release-1.0.rst`)
+the flow's own extraction. The sign-off command with the release bars judged
+it in run 38 (record 24): SIGNOFF FAIL, with routing, drc, lvs, slack, clocks
+and electrical failing, and 20 checks passing, the IR drop among them (1.23%
+and 1.21% against 2%). The release note (`doc/release-1.0.rst`)
 lists what 1.0 holds, and `signoff/pending` holds each open item with its
 figure and cause.
 
@@ -48,16 +51,16 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | slice cells | plan 27,000; bar 81,000 | 35,774 synthesized | 35, f5532e9 |
 | top cells | plan 16,000; bar 48,000 | 35,441 synthesized (flow's count) | 32, a215a57 |
 | slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | 15, 1ae43b8 |
-| top outline | about twice as wide as tall, channels at most 12 um | die 662.256 x 295.11 um (195,438 um2 against the 219,300 um2 goal), channels 12.0 um | 32, a215a57 |
+| top outline | about twice as wide as tall, channels at most 12 um | release: die 662.256 x 295.11 um (195,438 um2 against the 219,300 um2 goal), channels 12.0 um; since 0f67a42: die 705.456 x 295.11 um (208,187 um2), column channels 22.752 um holding the pairs' registers, channel between the rows 12 um (record 25) | 32, a215a57; 42, c4e200b |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | 15, 1ae43b8 |
-| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 50.8 ps at TT in the flow's report (72.8 ps at SS) | 35, f5532e9; 32, a215a57 |
-| clock arrival at port registers | within 50 ps of the mean | slice 36.5 ps at SS, 25.1 ps at TT, 20.4 ps at FF; top not yet judged on run 32 (run 17: 171.5 ps) | 35, f5532e9; 36, a215a57 |
+| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 86 tree pins over 60 ps at TT, worst 140.2 ps (our own check; 50.8 ps at register pins in the flow's report) | 35, f5532e9; 36, a215a57 |
+| clock arrival at port registers | within 50 ps of the mean | slice 36.5 ps at SS, 25.1 ps at TT, 20.4 ps at FF; top 67.2 ps at SS (66 of 2,524 over), 58.8 ps at TT, 53.8 ps at FF | 35, f5532e9; 38, a215a57 |
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
-| static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top not yet judged on run 32 (run 17: 2.47% and 2.60%; 1.04% and 0.96% with the new grid in our own analysis of a trial, record 19) | 35, f5532e9; 36, a215a57 |
-| DRC and LVS | clean | slice clean; top 47,088 router violations, deck not yet judged on run 32, 2,016 shorts in LVS | 35, f5532e9; 32 and 36, a215a57 |
-| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels | 32, a215a57 |
+| static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 35, f5532e9; 38, a215a57 |
+| DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 35, f5532e9; 38, a215a57 |
+| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; placed top with 22.752 um column channels 524 (451 on M6), not yet built through routing | 32, a215a57; 42, c4e200b |
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
-| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top not measured on run 32 | 35, f5532e9 |
+| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
 | mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 (the top's full sign-off run now passes its mutants check too) | `make ci`; 36 |
 
@@ -126,7 +129,7 @@ parts: the slice to its ECO and views 4 h 50 min on 8 threads (run 25), the
 top from synthesis to its tree 35 minutes and its global route 45 minutes on
 10 threads, a detailed-route pass 46 minutes and each iteration about 50
 (run 32), the slice's sign-off 37 minutes on 4 threads (run 37) and the top's
-over 100 minutes on 8 (run 36). While the top's global route overflows, its
+2 h 30 min on 8 (run 38). While the top's global route overflows, its
 routing alone does not fit in a working session, and the top's route settings
 still let its global route keep congestion and its detailed route keep
 violations (`signoff/pending`, `top_route` and `make_signoff`).
@@ -140,6 +143,7 @@ build them.
 ## Figures come from
 
 The table's figures come from the runs and commits named there. The slice's
-figures in `runs/signoff.csv` are run 35's; the top's are run 17's until run
-36's record is copied in. Runs 17 and 19 were made from the RTL before the
+figures in `runs/signoff.csv` are run 35's; the top's are still run 17's,
+because run 36, the recording run on run 32's layout, stopped before it wrote
+them. Runs 17 and 19 were made from the RTL before the
 freeze. Figures from runs 27 to 30 are trials of the top that were not routed.
