@@ -51,6 +51,8 @@ east when the pins that it connects to spread wider than tall, 7,087 of the
 and on M5 and M3. The repeaters that had gone north or south were relieving
 the column channels, which are themselves full, so this change was dropped.
 
+.. image:: ../../doc/images/kopje_rtc_gr_overflow_run41.png
+
 The crossing inside each column channel
 ----------------------------------------
 
@@ -59,14 +61,16 @@ one in each row, and the merge registers take the coded-out data of both.
 The slices' pin edges face each other across the channel between the rows,
 so all of this wiring runs vertically inside the column channel. We counted
 the nets of run 32's placement whose pins lie within 3 um of a column channel
-and on both sides of the channel between the rows:
+and on both sides of the channel between the rows (``CROSSING_DB=... openroad
+-no_init -exit scripts/channel_crossing.tcl``, which counts a slice pin at its
+own place):
 
 =============  ==============  =================================
 channel (um)   nets crossing   examples
 =============  ==============  =================================
 164.9-176.9    587             ``u_merge0`` select logic
 315.4-327.4    626             ``u_merge1.column_data_n_q[102]``
-465.9-477.9    610             ``u_merge2.column_data_n_q[100]``
+465.9-477.9    611             ``u_merge2.column_data_n_q[100]``
 =============  ==============  =================================
 
 Each of these nets passes both edges of the channel between the rows inside
@@ -93,7 +97,8 @@ tall. The channel between the rows stays at 12 um. Everything else is as in
 run 39 (the same synthesized top, fences, strips and slice views). The grid
 stage joined all 3,984 slice supply pin sections to the M7 straps, as before.
 
-The global route overflows by 524, of which 451 on M6, spread thinly over the
+The same count gives 585, 578 and 579 nets in the wider channels. The global
+route overflows by 524, of which 451 on M6, spread thinly over the
 die rather than in the channels (map below). Its total wire length is 2.060 m
 against 2.109 m in run 39, and placement reads -367.3 ps against -333.7 ps
 (ideal clocks with the 110 ps allowance, worst path the same counter path from
