@@ -407,8 +407,8 @@ channels runs more than 10.752 um without a via (record 19).
 The supply comes from a flip-chip bump array over the die. Each bump has a
 16 um pad on an M9 strap of its own rail, so the bumps of one rail stand
 43.008 um apart across the straps and 43.2 um apart along them, with the VSS
-rows half a pitch from the VDD rows (112 VDD and 96 VSS bumps on the 662 um die of
-release 1.0). The sign-off IR
+rows half a pitch from the VDD rows (119 VDD and 102 VSS bumps on the 705 um die,
+112 and 96 on the 662 um die of release 1.0). The sign-off IR
 analysis is fed at three points 6 um apart on the strap under each pad.
 
 Each vertical cut between columns carries the tile-in buses of the pairs east
