@@ -25,7 +25,10 @@ it in run 38 (record 24): SIGNOFF FAIL, with routing, drc, lvs, slack, clocks
 and electrical failing, and 20 checks passing, the IR drop among them (1.23%
 and 1.21% against 2%). The release note (`doc/release-1.0.rst`)
 lists what 1.0 holds, and `signoff/pending` holds each open item with its
-figure and cause.
+figure and cause. Since the release the top's column channels are 22.752 um
+wide (0f67a42), because the pairs' wiring that crosses between the rows did
+not fit in 12 um (record 25); a top built that way had not been routed when
+these figures were written.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
 `rtl/` need a reason from a report, a review finding or a failing test, given
