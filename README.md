@@ -126,7 +126,8 @@ its views, then runs the slice's sign-off and own checks on `SIGNOFF_THREADS`
 (default 4) beside the top's flow on `THREADS`, and then the top's sign-off and
 own checks (`scripts/signoff_levels.sh`; `scripts/signoff_checks.sh LEVEL`
 runs one level's, described in `doc/checks.rst`, and `RELEASE=1` gives the
-sign-off command the release bars in place of recording its figures). It has
+sign-off command the release bars in place of recording its figures, while
+`SIGNOFF=0` runs only the own checks on the sign-off folders already built). It has
 not yet run end to end, so its time on this machine is not known. Measured
 parts: the slice to its ECO and views 4 h 50 min on 8 threads (run 25), the
 top from synthesis to its tree 35 minutes and its global route 45 minutes on
