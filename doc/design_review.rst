@@ -356,6 +356,6 @@ Findings
      - Placed global route of run 32's synthesized top: 8,808 with 12 um
        channels (run 39), 524 with 22.752 um (run 42); slice pins over the
        whole edges 7,168 (run 40) and repeaters moved along their nets 13,653
-       (run 41) (record 25). The top built with them (run 43) is not yet
-       routed
+       (run 41) (record 25). The top built with them (run 43): 530 on its
+       tree (run 44); not yet routed
      - open

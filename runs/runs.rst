@@ -528,11 +528,23 @@ placed instances where the stage is placement.
    * - 43
      - 0f67a42
      - kopje_rtc
-     - ``make top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final THREADS=10`` on run 33's slice, with 22.752 um column channels and the route stage's own settings: running at landing
+     - ``make top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final THREADS=10`` on run 33's slice, with 22.752 um column channels and the route stage's own settings: placement -377.2 ps, tree stage -102.5 ps (TNS -7,207 ps, 9,410 hold buffers, insertion 844.4 ps); the route stage's 30-iteration global route was running at landing
+     - -102.5 (tree)
+     - -7,207
+     - -36.4 (FF)
      - --
      - --
+     - 208,187
      - --
-     - --
+     - `25 <records/25-top-channel-crossing.rst>`_
+   * - 44
+     - 0f67a42
+     - kopje_rtc
+     - ten-iteration global route of run 43's tree database with the route stage's own settings (trial beside run 43, 4 threads, 41 minutes)
+     - -233.6
+     - -27,501
+     - -28.8 (FF)
+     - 530 (M6 444)
      - --
      - 208,187
      - --

@@ -61,7 +61,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
 | static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 35, f5532e9; 38, a215a57 |
 | DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 35, f5532e9; 38, a215a57 |
-| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; placed top with 22.752 um column channels 524 (451 on M6), not yet built through routing | 32, a215a57; 42, c4e200b |
+| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6) and 530 on the built top's tree (444 on M6), not yet routed | 32, a215a57; 42, c4e200b; 44, 0f67a42 |
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
 | stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
