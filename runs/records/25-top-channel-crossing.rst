@@ -144,42 +144,3 @@ abstract only, and the slice was not built that way; the repeater move of run
 41 was not tried together with the wider channels. The global-route timing
 that the trial script printed is not quoted, because it timed the placed
 database with propagated clocks and no tree.
-
-What follows
-------------
-
-The column channels are 22.752 um wide from commit 0f67a42 on (a top setting,
-so the slice is not rebuilt), and the plan and the design review say why
-(finding C1). The requirement of plain channels of at most 12 um still holds
-for the channel between the rows, which carries wiring only. The column
-channels hold the pairs' column and merge registers with their wiring, and
-their width follows from the crossing count above. Run 43 builds the top with
-them from synthesis, on the slice that was signed off in run 37.
-
-Run 43 (``make top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final
-THREADS=10`` at 0f67a42, with the route stage's own settings) reached these
-figures before this record was written:
-
-=========  ==========  ==========  ==========  ========================================
-stage      setup (SS)  TNS         hold (FF)   notes
-=========  ==========  ==========  ==========  ========================================
-placement  -377.2 ps   -32,291 ps  --          ideal clocks, 110 ps allowance
-tree       -102.5 ps   -7,207 ps   -36.4 ps    9,410 hold buffers, insertion 844.4 ps
-=========  ==========  ==========  ==========  ========================================
-
-The tree stage's hold repair stopped short of its margin on tile-in inputs
-(worst ``tin3_valid`` into ``u_steer3.discard_q``), the padding of record 24.
-``clk_axi``'s crossing registers stand 36.4 ps ahead of ``clk``'s at SS.
-The route stage of run 43 began its global route at 06:56 with the stage's
-30 congestion iterations, and it was in its 16th when this record was written.
-Run 44 repeated a ten-iteration global route on run 43's tree database beside
-it (4 threads, 41 minutes): 530 of overflow (444 on M6), setup -233.6 ps at SS
-and hold -28.8 ps at FF on the global route's parasitics before the route
-stage's repair, against 8,933, -385.6 ps and -10.6 ps on run 32's tree
-(record 24).
-
-Not done: the pins over the whole edges were judged on a copy of the slice's
-abstract only, and the slice was not built that way; the repeater move of run
-41 was not tried together with the wider channels. The global-route timing
-that the trial script printed is not quoted, because it timed the placed
-database with propagated clocks and no tree.
