@@ -22,15 +22,15 @@ would route without them.
 Stage by stage
 --------------
 
-================  ==========  ==========  ===========  ===================================
-stage             setup (SS)  TNS         hold (FF)    notes
-================  ==========  ==========  ===========  ===================================
-placement         -333.7 ps   -30,987 ps  --           ideal clocks, 110 ps allowance
-tree, no repair   -403.4 ps   -36,897 ps  -99.4 ps
-tree              -114.2 ps   -9,708 ps   +2.7 ps      9,520 hold buffers
-global route      -385.6 ps   -33,799 ps  -10.6 ps     overflow 8,933 (M6 5,777)
-final             -775.5 ps   -119,394 ps -32.7 ps     flow's extraction, 47,088 violations
-================  ==========  ==========  ===========  ===================================
+================  ==========  ===========  ===========  =====================================
+stage             setup (SS)  TNS          hold (FF)    notes
+================  ==========  ===========  ===========  =====================================
+placement         -333.7 ps   -30,987 ps   --           ideal clocks, 110 ps allowance
+tree, no repair   -403.4 ps   -36,897 ps   -99.4 ps
+tree              -114.2 ps   -9,708 ps    +2.7 ps      9,520 hold buffers
+global route      -385.6 ps   -33,799 ps   -10.6 ps     overflow 8,933 (M6 5,777)
+final             -775.5 ps   -119,394 ps  -32.7 ps     flow's extraction, 47,088 violations
+================  ==========  ===========  ===========  =====================================
 
 Synthesis to the tree took 35 minutes. The tree stage balanced ``clk`` at SS
 to the 90th percentile of the register arrivals (817.4 ps), with 235 delay

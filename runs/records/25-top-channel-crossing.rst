@@ -19,7 +19,7 @@ run                           overflow    M6         M5          placement
 39, run 32's placement        8,808       5,769      875         -333.7 ps
 40, pins over whole edges     7,168       5,058      611         -338.3 ps
 41, repeaters along nets      13,653      7,675      2,159       -422.1 ps
-42, 22.752 um channels      524         451        6           -367.3 ps
+42, 22.752 um channels        524         451        6           -367.3 ps
 ============================  ==========  =========  ==========  ===========
 
 Pins over the whole edges
