@@ -173,3 +173,114 @@ run                                                                   result
 
 The slice's run used one job, because the whole-slice proof of survivor 2 was
 still running beside it, and the top's two.
+
+Survivor 2, third attempt
+-------------------------
+
+This attempt splits the bound into lemmas on single units and a last step that
+only adds numbers. It did not close. Five proofs pass, but one assumption of
+the egress lemma, that a tile's word count matches its descriptor's sector
+count, is proved only on the coder's side, so survivor 2 stays open and nothing
+was added to ``tests/formal``.
+
+The proofs hold the RTL of the units as it is. The clock gates pass their
+enable, and a short script then moves every register behind a gate onto
+``clk`` with that enable, which is how the gated registers behave, without the
+half-cycle steps of ``multiclock on``. SRAM read data is free, registers that
+no checked signal depends on are cut away, and the ingress's third statistics
+stage is free (its slot table entry and its tile sums load the same free
+value). The whole slice cut this way has 874 flops. PDR on it had not decided
+the bound at frame 29 after 487 s, so we stopped it and went on with the
+lemmas.
+
+We count tiles between events. P is the number of tiles read out of the input
+buffer whose first word is not yet in the output buffer, and W the number whose
+first word is there but whose record has not been pushed. The descriptor count
+is the decided tiles still in the input buffer (4 at most) plus P, less a
+descriptor on its way. The top's limit counts the tiles at tile-in, the decided
+tiles, P and W, at most 8 of them. So the count stays at 7 when W is 1 or more,
+and with W at 0 it needs P at 3 or less. The lemmas give P at most 0 + 2 + 1 + 0
+in that case, for the transpose, the coder, the packer's queue and the word
+FIFO in turn. The egress lemma ties the FIFO to W. A whole tile can wait in
+the word FIFO only while a tile is in the output buffer, because with the
+buffer empty the egress writes a waiting first word at the next write phase.
+
+======================== =================== ==================================================== ===============
+proof                    units               asserts                                              result
+======================== =================== ==================================================== ===============
+ingress_transpose_tiles  ingress, transpose  Tiles at tile-in and closing plus decided tiles      pass, 3 s
+                                             equal the tiles begun less dropped less read. At
+                                             most 4 tiles are decided. A tile read out has
+                                             begun in the coder. Subblocks come in fours with
+                                             one raw flag per tile. A descriptor comes before
+                                             its tile's first subblock. Codes are 0 or 3 to 15.
+coder_words              coder and packer    At most 2 tiles begun lack their last word in the    pass, 88 s
+                                             queue, and at most 1 tile's last word waits there.
+                                             A tile's last word is queued as word number
+                                             ceil(bits / 256), where bits is the sum of the
+                                             chunk lengths of its four subblocks.
+egress_drain             egress              A whole tile in the word FIFO with nothing written   pass, 4 min 25 s
+                                             means an unrecorded tile. The descriptor count is
+                                             descriptors less first writes, and it is not 0
+                                             while a first word waits.
+egress_desc_bound        none                The descriptor count stays at 7 or below.            pass, under 1 s
+======================== =================== ==================================================== ===============
+
+The first three are k-induction proofs with smtbmc and Yices (153, 195 and
+191 flops), with helper assertions on pointers, stage contents, a walk of each
+queue and, in the coder, the bits of each tile at every stage. The last takes
+the differences of the tile counts as signed numbers, with the three lemmas and
+the top's limit as its assumptions. An earlier coder proof, ``coder_tiles``,
+passed in 20 s with the two bounds only, but it assumed that every tile leaves
+as 3 words or more. ``coder_words`` proves that instead of assuming it.
+
+==================================================== ==================== ==========================================
+assumption                                           made in              proved in
+==================================================== ==================== ==========================================
+tile-in credits, 16-beat tiles, 8 unfinished tiles,  all                  the top's rules, as in the attempts above
+coded-out credits only for sectors sent
+subblocks in fours, one raw flag per tile            coder_words          ingress_transpose_tiles
+codes 0 or 3 to 15                                   egress_drain         ingress_transpose_tiles
+a tile's words follow its descriptor                 egress_drain         ingress_transpose_tiles and coder_words
+descriptor count at 7 or below one cycle earlier     egress_drain         egress_desc_bound, by induction over time
+lemma bounds                                         egress_desc_bound    the three lemmas
+a tile's words at the egress match its descriptor's  egress_drain         not proved (below)
+sector count (16 for code 0)
+==================================================== ==================== ==========================================
+
+The last row is the gap. The egress reads as many sectors as the descriptor's
+code gives, so without the match it could finish a tile early and push records
+for tiles that it has not written, and the top's count would no longer hold.
+``coder_words`` proves the coder's half of the match. The rest is not proved.
+
+* ``ingress_codes`` asserts that a descriptor's code is the sector count of the
+  width sums that reach the coder with the tile's subblocks. Its base case
+  passes to depth 8, but the induction step at depth 8 fails on the width sums
+  of the slots that hold decided tiles, so it needs more helpers than we wrote.
+* ``tile_bits`` is a check without state that the chunk lengths of a tile add
+  up to the ingress's size formula (608 + 16 times the delta widths + 15 times
+  the mantissa widths). Yices had not decided it after 10 minutes.
+* That the packer's queue hands each tile's words to the egress with the same
+  count, and that the three tile numberings line up, is argued here and not
+  proved.
+
+Each passing proof was seen to fail on a bad input, made in a scratch folder.
+
+======================== =========================================== ===============================================
+proof                    bad input                                   failure
+======================== =========================================== ===============================================
+ingress_transpose_tiles  transpose copy that tags the third subblock step 34, on the last tag of the second queue
+                         of a tile as its last                       entry
+coder_words              subblock framing assumption taken out       step 2, on the tie of the hold register's last
+                                                                     flag to the subblock count
+coder_tiles              the same                                    step 2, on the same assertion
+egress_drain             word-count assumption taken out             step 3, on the main assertion (a 1-word tile
+                                                                     waits whole with no tile unrecorded)
+egress_desc_bound        the top's tile limit taken out              at once, with a count of 9
+======================== =========================================== ===============================================
+
+The proofs and their logs are kept outside the repository. ``tests/formal`` and
+``run.sh`` are unchanged, and we did not run ``tests/formal/run.sh``, since
+nothing in it changed. The mutant check's figures are those of record 6.
+Survivor 2 therefore rests, as before, on record 6's argument, now narrowed to
+the ingress's half of the match between word counts and sector codes.
