@@ -357,5 +357,6 @@ Findings
        channels (run 39), 524 with 22.752 um (run 42); slice pins over the
        whole edges 7,168 (run 40) and repeaters moved along their nets 13,653
        (run 41) (record 25). The top built with them (run 43): 530 on its
-       tree (run 44); not yet routed
+       tree after ten iterations (runs 44 and 46) and 546 after thirty (run
+       45), almost all on M6 (record 26); not yet routed
      - open

@@ -549,3 +549,27 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `25 <records/25-top-channel-crossing.rst>`_
+   * - 45
+     - 750ec3e
+     - kopje_rtc
+     - route stage of run 43's tree with its own 30 congestion iterations (``make top-final ... THREADS=7``): global route 4 h 37 min, 546 of overflow (543 on M6, 14 in the routing cells), 2.349 m of wire, mean clock latency 876.6 ps; stopped in the repair's buffering at landing
+     - -781.9 (global route)
+     - -114,952
+     - -117.6 (FF)
+     - 546 (M6 543)
+     - --
+     - 208,187
+     - --
+     - `26 <records/26-top-route-stage.rst>`_
+   * - 46
+     - 750ec3e
+     - kopje_rtc
+     - route stage of run 43's tree with ``ROUTE_CONGESTION_ITERATIONS=10`` (7 threads): global route 41 minutes, 530 of overflow (444 on M6); repair on the global route: 562 buffers for 509 slew violations and setup from -194.8 to -44.9 ps in about 1 h, hold from -39.2 to -2.2 ps at FF in about 2 h; then the incremental route after detailed placement, still running at landing
+     - -44.9 (repair)
+     - -577 (41 endpoints)
+     - -2.2 (FF)
+     - 530 (M6 444)
+     - --
+     - 208,187
+     - --
+     - `26 <records/26-top-route-stage.rst>`_

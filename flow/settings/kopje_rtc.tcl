@@ -174,9 +174,12 @@ set route_hold_margin 20
 # The first pass bounds detailed routing at 12 iterations, so that a route that does not converge still
 # reaches GDS and sign-off within a working session.
 set route_end_iteration 12
+# Ten congestion iterations: on run 43's tree, thirty cleared the routing cells but left more overflow on
+# M6 (546 against 530) and detoured the clock and data nets, so that setup fell from -233.6 to -781.9 ps
+# and the stage took 4 h 37 min of global route (runs 45 and 46).
+set route_congestion_iterations 10
 # The first pass takes the top to GDS and sign-off however dirty: what global and detailed routing leave
 # is kept and reported, and sign-off's routing and drc checks judge it.
-set route_congestion_iterations 30
 set route_allow_congestion 1
 set route_keep_violations 1
 

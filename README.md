@@ -27,8 +27,9 @@ and 1.21% against 2%). The release note (`doc/release-1.0.rst`)
 lists what 1.0 holds, and `signoff/pending` holds each open item with its
 figure and cause. Since the release the top's column channels are 22.752 um
 wide (0f67a42), because the pairs' wiring that crosses between the rows did
-not fit in 12 um (record 25); a top built that way had not been routed when
-these figures were written.
+not fit in 12 um (record 25). A top built that way (run 43) has been through
+its global route and the route stage's repair on it (runs 45 and 46, record
+26), and its detailed route had not ended when these figures were written.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
 `rtl/` need a reason from a report, a review finding or a failing test, given
@@ -46,7 +47,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +45.7 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped | 35, f5532e9; 36, a215a57 |
+| core clock, setup at SS | 1.0 GHz | slice +45.7 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped; the wider top -44.9 ps on its global route after the route stage's repair (41 endpoints, not yet routed) | 35, f5532e9; 36, a215a57; 46, 750ec3e |
 | hold at TT and FF | met | slice +30.7 ps (TT) and +13.5 ps (FF); top met at TT, -32.7 ps at FF (216 endpoints) | 35, f5532e9; 36, a215a57 |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | 16, 043d65d |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload`, `make ci` |
@@ -61,7 +62,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
 | static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 35, f5532e9; 38, a215a57 |
 | DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 35, f5532e9; 38, a215a57 |
-| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6) and 530 on the built top's tree (444 on M6), not yet routed | 32, a215a57; 42, c4e200b; 44, 0f67a42 |
+| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells) | 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e |
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
 | stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
