@@ -573,3 +573,27 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `26 <records/26-top-route-stage.rst>`_
+   * - 47
+     - 750ec3e
+     - kopje_rtc
+     - ten-iteration global route of run 43's tree without the resistance-aware layer assignment (trial, 1 thread, 35 minutes)
+     - -411.7 (global route)
+     - -40,350
+     - -25.6 (FF)
+     - 472 (M6 392)
+     - --
+     - 208,187
+     - --
+     - `26 <records/26-top-route-stage.rst>`_
+   * - 48
+     - 750ec3e
+     - kopje_rtc
+     - ten-iteration global route of run 43's tree with M4's layer adjustment at 0 in place of 0.2 (trial, 1 thread, 34 minutes)
+     - -197.2 (global route)
+     - -28,982
+     - -28.3 (FF)
+     - 491 (M6 451)
+     - --
+     - 208,187
+     - --
+     - `26 <records/26-top-route-stage.rst>`_

@@ -68,3 +68,37 @@ about 32 times a minute, and the resizer placed about 10 hold buffers a
 minute. While overflow remains, the incremental router also takes in the nets
 that pass through overflowing cells (OpenROAD pull request "Grt incremental
 updates"), so each update does more than the buffer's own nets.
+
+Two layer levers
+----------------
+
+Because what stays after ten iterations lies on M6 after layer assignment, we
+tried the two settings that steer the assignment, each on run 43's tree
+database with ten iterations, on one thread (a copy of the route stage's
+global route in a scratch folder, runs 47 and 48):
+
+==============================  =========  ======  ==========  ==========  =========
+run                             overflow   M6      cells       setup (SS)  hold (FF)
+==============================  =========  ======  ==========  ==========  =========
+46, the stage's settings        530        444     292 (330)   -233.6 ps   -28.8 ps
+47, no resistance-aware route   472        392     292 (330)   -411.7 ps   -25.6 ps
+48, M4 adjustment 0 (was 0.2)   491        451     190 (209)   -197.2 ps   -28.3 ps
+==============================  =========  ======  ==========  ==========  =========
+
+The cells column is the congestion report's routing cells and their overflow.
+Without the resistance-aware assignment the long buses stay on the lower
+layers, which costs 178 ps of setup for 52 less overflow, so it stays on.
+Opening M4 fully, as the router's hint asks, clears a third of the routing
+cells and gains 36 ps of setup, but M6 keeps its 451. About 400 to 450 of
+overflow on M6 survive every setting that we tried, so the next step is to
+find where on M6 it lies, which the two-dimensional report does not show.
+
+Not done
+--------
+
+Run 46's route stage was still in its incremental route after detailed
+placement when this record was written, so the wider top has no detailed
+route, finish or sign-off yet. Run 45 was stopped in its buffering once its
+global-route figures were taken. The M4 adjustment of run 48 was not put into
+the settings, because it leaves the M6 overflow as it was and was judged on
+one run only. The per-layer position of the M6 overflow was not extracted.
