@@ -55,7 +55,7 @@ step                   result                                           time
                        ``tin_ready`` register, 389 buffers removed,
                        820 cells resized (696 of them to a faster VT)
 ``repair_hold``        1,258 endpoints, -39.2 to -2.2 ps at FF          about 2 h
-incremental route      after detailed placement                         over 40 min
+incremental route      after detailed placement                         over 80 min
 =====================  ===============================================  ===========
 
 The setup repair does what the top needs: the stage's global-route timing,
