@@ -511,11 +511,11 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
        because run 32's detailed route detoured the nets of the overflowing band
        and the route stage's repair, which would have buffered them, was skipped
    * - ``mutant_survivors``
-     - slice survivors 2 (descriptor count, needs eight waiting descriptors; a
-       whole-slice proof was not decided in 30 minutes) and 12 (packer queue of
-       two words: sectors move in time, the rate stays at 32 cycles a tile, and
-       the interface gives no latency to test) have neither a test nor a proof
-       (record 18); 6 and 14 now have proofs, 15, 101 and 110 had them
+     - slice survivor 2 (descriptor count, needs eight waiting descriptors)
+       has neither a test nor a proof after three recorded attempts (record
+       18); survivor 12 (packer queue of two words) is caught by the stalled
+       burst of the backpressure run, 6 and 14 have proofs, 15, 101 and 110
+       had them
    * - ``make_signoff``
      - make signoff has not run end to end, so its time on this machine is not
        measured: the slice to its ECO and views took 4 h 50 min on 8 threads

@@ -384,5 +384,14 @@ and ``E+4``, and a slice keeps sending every other cycle with one cycle to
 spare. A sector that waits in the queue returns its credit when it moves up
 into the port register.
 
+A slice goes on coding while the top holds back its coded-out credits, until
+its output SRAM holds four tiles and seven more coded sectors wait ahead of it,
+so that it has sectors ready for the full rate when the credits return. The
+backlog then leaves at one sector every other cycle while the coder works on
+the tiles behind it. For example, if eight flat tiles reach an idle slice whose
+credits are held back, the first tile leaves on the slice's three credits, and
+when the credits return 400 cycles or more after the eighth tile's last beat,
+the other 21 sectors follow without a gap.
+
 Each slice latches ``cfg_code_en`` and ``cfg_max_sectors`` with a tile's first
 beat and codes the whole tile under that configuration.

@@ -16,6 +16,7 @@ module rtc_slice_tb;
   localparam int RATE_PERIOD = 32;
   localparam int RATE_PHASE = 40;
   localparam int RATE_WARMUP = 8;
+  localparam int BURST_SETTLE = 400;
 
   // A sector presented after edge E is accepted by the top at E+2 at the
   // earliest, with its credit on the wire after that edge. Records get the same.
@@ -141,6 +142,7 @@ module rtc_slice_tb;
   logic [255:0] cout_held_data [$];
   logic [31:0] meta_held [$];
   longint      stall_until = 0;
+  bit          cout_hold = 0;
   longint      last_sector_cycle = -1;
   longint      last_record_cycle = -1;
 
@@ -478,7 +480,7 @@ module rtc_slice_tb;
     if (cycle < stall_until) begin
       return;
     end
-    if (cout_due.size() > 0 && cout_due[0] <= cycle) begin
+    if (!cout_hold && cout_due.size() > 0 && cout_due[0] <= cycle) begin
       void'(cout_due.pop_front());
       memory[cout_held_addr.pop_front()] = cout_held_data.pop_front();
       cout_credit = 1'b1;
@@ -849,6 +851,69 @@ module rtc_slice_tb;
     end
   endtask
 
+  // Burst behind a stalled coded-out port: eight flat tiles reach the idle
+  // slice while the top holds back its coded-out credits. The first tile
+  // leaves on the slice's three credits, and once the credits return the
+  // other 21 sectors must follow at the full rate, one every other cycle.
+  task automatic run_stalled_burst();
+    int id;
+    int first_tile;
+    int held;
+    int rest;
+    int count;
+    longint resume_cycle;
+    longint first_sector;
+    longint previous;
+
+    stall_per_mille = 0;
+    gap_percent = 0;
+    cout_delay_max = 0;
+    meta_delay_max = 0;
+    cout_hold = 1;
+    held = sectors_seen;
+    first_tile = tile_count;
+    rest = -COUT_ENTRIES;
+    for (int n = 0; n < MAX_UNFINISHED; n++) begin
+      id = add_tile(0, 28'(rng_next()), 1'b1, 4'd15);
+      rest += tile_sectors(tile_code[id]);
+    end
+    while (send_queue.size() > 0 || sending >= 0) begin
+      @(posedge clk);
+    end
+    repeat (BURST_SETTLE) @(posedge clk);
+    if (sectors_seen - held != COUT_ENTRIES || tile_done[first_tile] < 0) begin
+      fail($sformatf("stalled burst: %0d sectors sent on the slice's credits, expected the first tile's %0d",
+                     sectors_seen - held, COUT_ENTRIES));
+    end
+
+    cout_hold = 0;
+    resume_cycle = cycle;
+    held = sectors_seen;
+    count = 0;
+    first_sector = -1;
+    previous = -1;
+    while (count < rest && cycle < resume_cycle + longint'(4 * rest)) begin
+      @(posedge clk);
+      if (sectors_seen - held > count) begin
+        count++;
+        if (count == 1) begin
+          first_sector = last_sector_cycle;
+        end else if (last_sector_cycle != previous + 2) begin
+          fail($sformatf("stalled burst: sector %0d of %0d after edge %0d, %0d cycles after the one before",
+                         count, rest, last_sector_cycle, last_sector_cycle - previous));
+        end
+        previous = last_sector_cycle;
+      end
+    end
+    if (count < rest) begin
+      fail($sformatf("stalled burst: %0d of %0d sectors within %0d cycles of the credits' return", count, rest,
+                     4 * rest));
+    end
+    $display("stalled burst: %0d sectors from %0d to %0d cycles after the credits' return", count,
+             first_sector - resume_cycle, previous - resume_cycle);
+    wait_done();
+  endtask
+
   task automatic run_same_index();
     logic [27:0] indices [3] = '{28'h0000100, 28'h0000101, 28'hFFFFFFF};
     int kinds [6] = '{8, 3, 4, 0, 2, 7};
@@ -961,6 +1026,7 @@ module rtc_slice_tb;
         stall_length_max = 400;
         apply_reset();
         wait_done();
+        run_stalled_burst();
       end
       "drop": begin
         add_random_tiles(140, 35);

@@ -284,3 +284,120 @@ The proofs and their logs are kept outside the repository. ``tests/formal`` and
 nothing in it changed. The mutant check's figures are those of record 6.
 Survivor 2 therefore rests, as before, on record 6's argument, now narrowed to
 the ingress's half of the match between word counts and sector codes.
+
+Survivor 12, a test
+-------------------
+
+The interface now states how a slice behaves behind held-back coded-out
+credits (Kopje-RTC interface, Partition ports). The slice goes on coding until
+its output SRAM holds four tiles and seven more coded sectors wait ahead of it,
+which are the egress's word FIFO (4) and the packer's queue (3). For eight flat
+tiles that reach an idle slice, the first tile leaves on the slice's three
+credits, and when the credits return 400 cycles or more after the eighth
+tile's last beat, the other 21 sectors must follow one every other cycle.
+The design holds 19 of them at that point. The last two are coded after the
+credits return, and they reach the output SRAM in time. With a two-word queue
+the coder stops one word earlier (about 14 coder cycles for a flat tile), so
+the last sector comes 4 cycles after the one before it.
+
+The slice bench already has twelve runs, the most the sign-off command takes,
+so the case is a second part of ``+test=backpressure +seed=3``
+(``run_stalled_burst`` in ``tb/rtc_slice_tb.sv``). After the random traffic
+has drained, the bench holds back every coded-out credit, sends eight flat
+tiles with random values, waits 400 cycles after the last beat, and checks
+that exactly the first tile's three sectors went out meanwhile. It then
+returns the credits as early as the top can and checks that the other 21
+sectors come one every other cycle, within 84 cycles. The part takes the run
+from 17,810 to 18,654 cycles.
+
+We measured the margin with a copy of the bench that prints the packer's
+pushes and the egress's SRAM writes and reads (kept outside the repository).
+In the seed 3 run the last word is written 13 cycles before its read on the
+real RTL, and with the mutant it is written one cycle after its read slot.
+
+========================================  =================  ==================================
+run                                       real RTL           mutant copy (``rtc_pack.sv:315``
+                                                             compares with 2)
+========================================  =================  ==================================
+``+test=backpressure +seed=3``            PASS, 21 sectors   FAIL, sector 21 of 21 after edge
+                                          from 4 to 44       22080, 4 cycles after the one
+                                          cycles after the   before
+                                          credits' return
+the other 11 runs of the bench            PASS               PASS
+``backpressure`` at seeds 1 to 15, with   PASS (30 runs)     FAIL in all 30, on the burst only
+``+phase=0`` and ``+phase=1``
+========================================  =================  ==================================
+
+Both were built with ``verilator --binary --timing -j 2 -Wno-fatal
+--top-module rtc_slice_tb --timescale 1ns/1ps`` from the bench, the RTL of
+``designs/rtc_slice.json``, the two SRAM models in ``tb/models`` and
+``tests/unit/models/ICGx2_ASAP7_75t_R.sv``, each in a scratch folder. The check
+also fails on the real RTL when the credits return too early for the coder to
+have filled its buffers: with the credits back 0 or 50 cycles after the last
+beat, it sees gaps after 9 and 15 sectors. From 100 cycles on it passes.
+
+The sign-off run, ``signoff run signoff/rtc_slice.toml --only
+bench,coverage,mutants -j 2`` on the working tree above 0265cdd, passes all three
+checks:
+
+::
+
+    PASS  bench        15 of 15 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 233 s
+    PASS  mutants      2 of 2 items passed, 456 s
+    figures: bench_slice_cycles_per_tile=32 bench_cycles=10800
+
+The coverage stays at 573 of 573 lines and 207 of 207 branches. The mutant
+check lists mutant 12 as caught by ``test=backpressure,seed=3``, and its
+survivors are now 2, 6, 15 and 101.
+
+==========================================  =====================  =====================
+figure                                      before                 after
+==========================================  =====================  =====================
+slice, all and control                      26 of 30, 19 of 20     27 of 30, 19 of 20
+timing change with no test                  12                     none
+==========================================  =====================  =====================
+
+Cases we tried first
+~~~~~~~~~~~~~~~~~~~~
+
+The other cases either change nothing at the ports or change figures that
+also move with details that have nothing to do with buffering, so none of them
+became a check.
+
+* With credits returned as early as the top can, the last of 100 tiles
+  finishes in the same cycle on both for flat, 15-sector, random, raw and
+  mixed coded tiles. The one difference seen, a sector 2 cycles late in the
+  workload run (above), could only be caught by a latency bound with no
+  margin.
+* A single stall of coded-out credits in a stream of flat tiles costs both
+  designs the same up to 190 cycles. From 200 cycles on, the mutant loses 4
+  to 6 cycles more. With stalls 800 cycles apart the difference over 100 tiles
+  stays at 6 to 14 cycles rather than growing with each stall. We did not
+  trace where the lead is lost.
+* Periodic stalls give steady rates, in cycles a tile, whose ranges come close
+  or overlap (flat tiles, tiles 80 to 240, six start offsets and both phases):
+
+  ======================  ===============  ===============
+  credits held back       real RTL         mutant
+  ======================  ===============  ===============
+  300 of every 600        39.22 to 40.79   41.17 to 41.50
+  300 of every 500        40.99 to 43.95   44.23 to 46.42
+  250 of every 600        36.16 to 37.70   36.20 to 37.70
+  350 of every 700        43.67 to 43.99   43.70 to 43.99
+  ======================  ===============  ===============
+
+  The gap in the first two rows is under half a cycle a tile and moves with
+  the stall's offset, so a rate bound there would test the pattern's phase.
+* The tile-in credits that a stalled slice returns differ for some 4 and 8
+  sector tiles (7 against 6 and 6 against 5), but which tiles depends on where
+  their words end within the subblocks.
+* After a stall that starts mid-stream with a tile part sent, the real design
+  also leaves a gap (21 of 23 sectors without one), and so it does after a
+  burst of eight 4, 5 or 6-sector tiles (25 of 29, 33 of 37 and 41 of 45).
+  This is why the interface's example starts from an idle slice and uses flat
+  tiles. With random 3-sector coded tiles the mutant still passes at 7 of 31
+  seeds, because their words end at other points.
+
+We did not run gatesim (the checkout that ran so1 held no slice layout for its
+final netlist), the top's bench, ``tests/unit`` or a full sign-off.

@@ -73,7 +73,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
 | stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
-| mutants | 26 of 30, 14 of 20 | slice 26 and 19; top 29 and 19 (the top's full sign-off run now passes its mutants check too) | `make ci`; 36 |
+| mutants | 26 of 30, 14 of 20 | slice 27 and 19 (survivor 12 now caught); top 29 and 19 (the top's full sign-off run now passes its mutants check too) | record 18's so1 run; `make ci`; 36 |
 
 ## Layout of the repository
 
