@@ -249,8 +249,11 @@ Findings
      - Top tree stage, hold buffers before and after (record 20; run 29 with
        the re-stitch on a new placement: 10,280 for 2,075 endpoints; run 32:
        9,520 for 2,606, no lockup latch). The input paths' padding comes from
-       the derates on about 800 ps of insertion and overshoots (record 24)
-     - failing
+       the derates on about 800 ps of insertion and overshoots (record 24).
+       Run 43: 9,410, 8,619 of them in the west strip on tile-in. With the
+       tile-in minimum input delay at 150 ps (record 28), run 60: 2,630 for
+       1,076 endpoints, hold met at FF after the tree (+1.1 ps).
+     - open (the routed top is not yet signed off)
    * - Q4
      - After the tree, port paths miss their budgets in functional mode:
        ``scan_out[k]`` from the slices (worst ``u_slice6`` to ``scan_out[0]``,

@@ -298,7 +298,12 @@ Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean clock
-arrival at the block's registers, with a minimum of 0 on all ports. The
+arrival at the block's registers. The minimum is 0 on every port except
+tile-in, whose inputs must not change earlier than 150 ps after that arrival
+(the crossbar's launching register and its repeated wire). With a minimum of
+0 the top needed about 100 ps of hold buffers on every tile-in bit against the
+derated clock tree, 8,619 of its 9,410 hold buffers (run 43); with 150 ps it
+needs 2,630 in all (run 60). The
 inputs are driven by a ``BUFx2_ASAP7_75t_R``, and each port is loaded with
 4 fF. Uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates on
 cells and nets.

@@ -346,7 +346,10 @@ Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) an
 slice ``2k+1`` in the south row (MX), so that both south pin edges face the
 12 um channel between the rows. Columns are 161.28 um apart with 22.752 um
 column channels. The channel between the rows carries wiring only and stays a
-plain 12 um channel. The column channels also hold the pairs' column and merge
+plain 12 um channel: it has no standard-cell rows, and neither has the channel
+below the south row, so that the repeaters of the long buses stand in the
+column channels at their buses' heights instead of drawing the buses into
+these channels (record 28). The column channels also hold the pairs' column and merge
 registers, and their width comes from the wiring that crosses between the rows
 inside them (below). A west strip of 19.3 um holds the tile-in port registers and the
 steering, an east strip of 38.7 um the coded-out buffers and the metadata
@@ -458,7 +461,8 @@ corners                SS 0.63 V 100 C for setup, FF for hold, TT for power
 on-chip variation      5% early and late on cells and nets, 10% on the SRAMs,
                        whose views are typical only
 uncertainty            30 ps setup, 8 ps hold
-tile-in ports          550 ps input delay, from the L2 crossbar
+tile-in ports          550 ps input delay, from the L2 crossbar, and at least
+                       150 ps
 coded-out, metadata    400 ps output delay, to the memory controller
 AXI4-Lite              900 ps each way against ``clk_axi``
 other top ports        500 ps each way

@@ -437,6 +437,54 @@ if {$::level eq "rtc_slice"} {
     }
   }
   utl::info FLW 506 "[llength $slice_m6_lines] M6 obstructions placed over each slice."
+
+  # Without cells in the channel between the rows and below the south row (channel_cells 0), their rows are
+  # cut back to the column channels. Placement blockages would do the same, but global placement counts them
+  # into every fence and diverges.
+  if {!$channel_cells} {
+    set spans {}
+    set south_top 0
+    set north_bottom 0
+    for {set k 0} {$k < 4} {incr k} {
+      set south [[lindex $slices [expr {2 * $k + 1}]] getBBox]
+      lappend spans [list [$south xMin] [$south xMax]]
+      set south_top [$south yMax]
+      set north_bottom [[[lindex $slices [expr {2 * $k}]] getBBox] yMin]
+    }
+    set south_bottom [$south yMin]
+    set cut 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {!(([$box yMin] >= $south_top && [$box yMax] <= $north_bottom) || [$box yMax] <= $south_bottom)} {
+        continue
+      }
+      set site [$row getSite]
+      set site_width [$site getWidth]
+      lassign [$row getOrigin] row_x row_y
+      set pieces {}
+      set start [$box xMin]
+      foreach span $spans {
+        lappend pieces [list $start [lindex $span 0]]
+        set start [lindex $span 1]
+      }
+      lappend pieces [list $start [$box xMax]]
+      set name [$row getName]
+      set orient [$row getOrient]
+      odb::dbRow_destroy $row
+      set index 0
+      foreach piece $pieces {
+        lassign $piece x1 x2
+        set first [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
+        set count [expr {($x2 - $first) / $site_width}]
+        if {$count > 0} {
+          odb::dbRow_create $block ${name}_$index $site $first $row_y $orient HORIZONTAL $count $site_width
+          incr index
+        }
+      }
+      incr cut
+    }
+    utl::info FLW 507 "$cut rows cut back to the column channels and strips in the channel between the rows and below the south row."
+  }
   store_property slice_array_x $array_x
 
   # Fences for the strips and for the column registers

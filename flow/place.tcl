@@ -94,10 +94,29 @@ foreach region [$block getRegions] {
 
 # Repair puts repeaters along each net's route, at the top mostly over the slices, and the legalizer gives
 # up on a cell further than its displacement limit (27 um) from a free site, after a long search. Such cells
-# go first to the nearest edge of the block's halo, so that only short moves are left.
+# go first to the nearest edge of the block's halo that has a row, so that only short moves are left.
 if {[info exists place_clear_blocks] && $place_clear_blocks} {
   set margin [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
+  set row_spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  proc on_row {x y} {
+    upvar row_spans row_spans row_height row_height core core
+    set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    if {![dict exists $row_spans $row_y]} {
+      return 0
+    }
+    foreach span [dict get $row_spans $row_y] {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -120,10 +139,13 @@ if {[info exists place_clear_blocks] && $place_clear_blocks} {
         continue
       }
       set exits {}
-      if {$x1 > [$core xMin]} { lappend exits [list [expr {$x - $x1}] $x1 $y] }
-      if {$x2 < [$core xMax]} { lappend exits [list [expr {$x2 - $x}] $x2 $y] }
-      if {$y1 > [$core yMin]} { lappend exits [list [expr {$y - $y1}] $x $y1] }
-      if {$y2 < [$core yMax]} { lappend exits [list [expr {$y2 - $y}] $x $y2] }
+      if {$x1 > [$core xMin] && [on_row $x1 $y]} { lappend exits [list [expr {$x - $x1}] $x1 $y] }
+      if {$x2 < [$core xMax] && [on_row $x2 $y]} { lappend exits [list [expr {$x2 - $x}] $x2 $y] }
+      if {$y1 > [$core yMin] && [on_row $x $y1]} { lappend exits [list [expr {$y - $y1}] $x $y1] }
+      if {$y2 < [$core yMax] && [on_row $x $y2]} { lappend exits [list [expr {$y2 - $y}] $x $y2] }
+      if {[llength $exits] == 0} {
+        continue
+      }
       lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
       $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
       incr moved

@@ -25,6 +25,10 @@ set tap_distance 25
 # the top's M7 grid and brought the overflow to 524.
 set column_channel 22.752
 set row_channel 12.0
+# No cells in the channel between the rows or below the south row. Placement put the long buses' repeaters
+# that fell over a slice into those channels, which drew the buses off the M6 tracks over the slices; kept
+# out, they land in the column channels at the bus's height (record 28).
+set channel_cells 0
 set edge_channel 4.32
 set strip_min_width 10.0
 set strip_utilization 0.38
