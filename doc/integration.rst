@@ -468,7 +468,10 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
        been built on it
    * - ``top_fences``
      - 66 of 30,260 fenced top cells end just outside their fence after
-       legalization (scripts/check_floorplan.tcl, run 8)
+       legalization (scripts/check_floorplan.tcl, run 8); run after the tree
+       stage on the wider top (runs 43 and 61) the check reports 1,265 and
+       1,281 of 35,421 outside, not traced, and its scan checks then fail
+       because the tree stage has rewritten the chain list
    * - ``r4_cut_count``
      - 1,572 to 1,662 nets cross each vertical cut by net extent (run 7) against
        the specification's 1,188 to 1,312; the cut that overflowed is the
@@ -496,18 +499,16 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
        had put them 43 ps ahead), clock slew at TT (clock_slew_script), flat
        timing (flat_timing) and stage margins (stage_margins)
    * - ``top_route``
-     - the top's global route overflowed by 22,035 in run 17 and, with M6 over
-       the slices counted row by row (record 21), by 7,054 to 8,933 (runs 27 to
-       32), in the three column channels and beside them; cause (record 25):
-       each pair's tile-in and coded-out wiring, 587 to 626 nets a channel,
-       crosses between the rows inside its 12 um column channel, which gives the
-       router about 540 vertical tracks; attempts: pins spread and far bands
-       outside (record 16), true M6 capacity and edge strips (record 21), slice
-       pins over the whole edges (run 40, 7,168) and repeaters moved along their
-       nets (run 41, 13,653); column channels of 22.752 um (0f67a42) bring the
-       placed top's global route to 524 (run 42); the top built with them (run
-       43) is not yet routed, and the route settings still allow congestion and
-       keep violations
+     - the top's global route overflowed by 22,035 in run 17 and by 7,054 to
+       8,933 in runs 27 to 32, in and beside the 12 um column channels (record
+       25); with 22.752 um column channels (0f67a42) it fell to 530 (run 46),
+       most of it on M6 in the channel between the rows (record 27), where
+       placement had put the long buses' repeaters that fell over a slice; with
+       no cells in that channel or below the south row and the tile-in minimum
+       input delay at 150 ps (04313e8) the built top's global route stands at
+       450, 308 of it on M6 and mostly at the slices' west pins (run 61, record
+       28); the route stage's repair and detailed route have not run on it, and
+       the route settings still allow congestion and keep violations
    * - ``stage_margins``
      - slice passes (run 35 on run 33's layout: placement +3.6, tree +23.4,
        global route -8.1 and final +1.7 ps from the signed-off mean of the worst

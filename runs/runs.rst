@@ -717,3 +717,51 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `27 <records/27-top-m6-overflow-map.rst>`_
+   * - 59
+     - 0265cdd (trial change)
+     - kopje_rtc
+     - tree (8,713 hold buffers) and the route stage's global route in a scratch build folder (10 threads), both rows R0 instead of the south row MX
+     - -235.9 (global route)
+     - -28,523.9
+     - -19.0 (FF)
+     - 1,636 (M6 1,506)
+     - --
+     - 208,187
+     - 70,626
+     - `28 <records/28-top-bus-repeaters.rst>`_
+   * - 60
+     - 286a754 (trial change)
+     - kopje_rtc
+     - tree (2,630 hold buffers against run 43's 9,410) and the route stage's global route in a scratch build folder (7 threads), tile-in minimum input delay 150 ps
+     - -172.0 (global route)
+     - -15,563.3
+     - -28.0 (FF)
+     - 556 (M6 514)
+     - --
+     - 208,187
+     - 64,059
+     - `28 <records/28-top-bus-repeaters.rst>`_
+   * - 61
+     - 04313e8 (as committed; built in a scratch build folder)
+     - kopje_rtc
+     - tree (2,165 hold buffers) and the route stage's global route (7 and 12 threads), run 60 with no cells in the channel between the rows or below the south row
+     - -333.5 (global route)
+     - -21,558.6
+     - -38.7 (FF)
+     - 450 (M6 308)
+     - --
+     - 208,187
+     - 63,274
+     - `28 <records/28-top-bus-repeaters.rst>`_
+   * - 62
+     - 04313e8
+     - kopje_rtc
+     - the route stage's script on run 61's tree in a scratch build folder with ``ROUTE_REPAIR=0``, ten congestion iterations and end iteration 20 (trial, 14 threads), as run 58; running at landing
+     - --
+     - --
+     - --
+     - 450 (M6 308)
+     - see record 28
+     - 208,187
+     - --
+     - `28 <records/28-top-bus-repeaters.rst>`_
