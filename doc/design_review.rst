@@ -250,10 +250,11 @@ Findings
        the re-stitch on a new placement: 10,280 for 2,075 endpoints; run 32:
        9,520 for 2,606, no lockup latch). The input paths' padding comes from
        the derates on about 800 ps of insertion and overshoots (record 24).
-       Run 43: 9,410, 8,619 of them in the west strip on tile-in. With the
-       tile-in minimum input delay at 150 ps (record 28), run 60: 2,630 for
-       1,076 endpoints, hold met at FF after the tree (+1.1 ps).
-     - open (the routed top is not yet signed off)
+       Run 43: 9,410, 8,619 of them in the west strip on tile-in. A tile-in
+       minimum input delay of 150 ps took them to 2,630 (run 60), but the
+       sign-off command's sdc check holds every input's minimum at 0 or
+       below, so the change was taken back (record 28).
+     - failing
    * - Q4
      - After the tree, port paths miss their budgets in functional mode:
        ``scan_out[k]`` from the slices (worst ``u_slice6`` to ``scan_out[0]``,
@@ -364,6 +365,10 @@ Findings
        45), almost all on M6 (record 26); the per-layer map (run 49) puts 219
        of the 444 on M6 in the channel between the rows, which the far
        columns' buses fill, and five capacity and floorplan changes moved the
-       overflow rather than removing it (runs 50 to 57, record 27); not yet
-       routed
+       overflow rather than removing it (runs 50 to 57, record 27). The
+       buses ran there because placement had put their repeaters into the
+       channel between the rows and below the south row; with no cells in
+       those channels the global route fell to 450, 60 of it on M6 in the
+       channel between the rows (run 61, with a tile-in hold budget that was
+       taken back, record 28); not yet routed
      - open

@@ -298,12 +298,7 @@ Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean clock
-arrival at the block's registers. The minimum is 0 on every port except
-tile-in, whose inputs must not change earlier than 150 ps after that arrival
-(the crossbar's launching register and its repeated wire). With a minimum of
-0 the top needed about 100 ps of hold buffers on every tile-in bit against the
-derated clock tree, 8,619 of its 9,410 hold buffers (run 43); with 150 ps it
-needs 2,630 in all (run 60). The
+arrival at the block's registers, with a minimum of 0 on all ports. The
 inputs are driven by a ``BUFx2_ASAP7_75t_R``, and each port is loaded with
 4 fF. Uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates on
 cells and nets.
@@ -470,8 +465,9 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
      - 66 of 30,260 fenced top cells end just outside their fence after
        legalization (scripts/check_floorplan.tcl, run 8); run after the tree
        stage on the wider top (runs 43 and 61) the check reports 1,265 and
-       1,281 of 35,421 outside, not traced, and its scan checks then fail
-       because the tree stage has rewritten the chain list
+       1,281 of 35,421 outside, run 61's all within 1.5 um of their fences,
+       and its scan checks then fail because the tree stage has rewritten the
+       chain list
    * - ``r4_cut_count``
      - 1,572 to 1,662 nets cross each vertical cut by net extent (run 7) against
        the specification's 1,188 to 1,312; the cut that overflowed is the
@@ -504,11 +500,11 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
        25); with 22.752 um column channels (0f67a42) it fell to 530 (run 46),
        most of it on M6 in the channel between the rows (record 27), where
        placement had put the long buses' repeaters that fell over a slice; with
-       no cells in that channel or below the south row and the tile-in minimum
-       input delay at 150 ps (04313e8) the built top's global route stands at
-       450, 308 of it on M6 and mostly at the slices' west pins (run 61, record
-       28); the route stage's repair and detailed route have not run on it, and
-       the route settings still allow congestion and keep violations
+       no cells in that channel or below the south row (04313e8) the built
+       top's global route fell to 450, 308 of it on M6 and mostly at the
+       slices' west pins (run 61, with a tile-in hold budget since taken back,
+       record 28); the route stage's repair and detailed route have not run on
+       it, and the route settings still allow congestion and keep violations
    * - ``stage_margins``
      - slice passes (run 35 on run 33's layout: placement +3.6, tree +23.4,
        global route -8.1 and final +1.7 ps from the signed-off mean of the worst

@@ -461,8 +461,7 @@ corners                SS 0.63 V 100 C for setup, FF for hold, TT for power
 on-chip variation      5% early and late on cells and nets, 10% on the SRAMs,
                        whose views are typical only
 uncertainty            30 ps setup, 8 ps hold
-tile-in ports          550 ps input delay, from the L2 crossbar, and at least
-                       150 ps
+tile-in ports          550 ps input delay, from the L2 crossbar
 coded-out, metadata    400 ps output delay, to the memory controller
 AXI4-Lite              900 ps each way against ``clk_axi``
 other top ports        500 ps each way

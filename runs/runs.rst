@@ -732,7 +732,7 @@ placed instances where the stage is placement.
    * - 60
      - 286a754 (trial change)
      - kopje_rtc
-     - tree (2,630 hold buffers against run 43's 9,410) and the route stage's global route in a scratch build folder (7 threads), tile-in minimum input delay 150 ps
+     - tree (2,630 hold buffers against run 43's 9,410) and the route stage's global route in a scratch build folder (7 threads), tile-in minimum input delay 150 ps (taken back: the sign-off command's sdc check holds input minimums at 0 or below)
      - -172.0 (global route)
      - -15,563.3
      - -28.0 (FF)
@@ -744,7 +744,7 @@ placed instances where the stage is placement.
    * - 61
      - 04313e8 (as committed; built in a scratch build folder)
      - kopje_rtc
-     - tree (2,165 hold buffers) and the route stage's global route (7 and 12 threads), run 60 with no cells in the channel between the rows or below the south row
+     - tree (2,165 hold buffers) and the route stage's global route (7 and 12 threads), run 60 (with its tile-in hold budget) and no cells in the channel between the rows or below the south row
      - -333.5 (global route)
      - -21,558.6
      - -38.7 (FF)
@@ -756,7 +756,7 @@ placed instances where the stage is placement.
    * - 62
      - 04313e8
      - kopje_rtc
-     - the route stage's script on run 61's tree in a scratch build folder with ``ROUTE_REPAIR=0``, ten congestion iterations and end iteration 20 (trial, 14 threads), as run 58; running at landing
+     - the route stage's script on run 61's tree in a scratch build folder with ``ROUTE_REPAIR=0``, ten congestion iterations and end iteration 20 (trial, 14 threads), as run 58; stopped in its first pass at 40% (9,074 violations) when run 60's hold budget was taken back
      - --
      - --
      - --

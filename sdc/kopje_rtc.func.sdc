@@ -35,10 +35,7 @@ set axi [at_mean_arrival clk_axi]
 # Tile-in, from the L2 crossbar on the west edge
 set tile_in [get_ports {tin*_valid tin*_data tin*_addr tin*_last}]
 set_input_delay {*}$core -max 550 $tile_in
-# The crossbar's launching register and its repeated wire to the west edge take at least 150 ps, a budget
-# that the integration notes give the chip. With 0 every tile-in bit needed about 100 ps of hold buffers
-# against the derated clock tree, 8,619 of the top's 9,410 (run 43).
-set_input_delay {*}$core -min 150 $tile_in
+set_input_delay {*}$core -min 0 $tile_in
 set_output_delay {*}$core -max 500 [get_ports tin*_ready]
 set_output_delay {*}$core -min 0 [get_ports tin*_ready]
 

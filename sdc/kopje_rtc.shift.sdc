@@ -36,8 +36,7 @@ set axi [at_mean_arrival clk_axi]
 # Tile-in, from the L2 crossbar on the west edge
 set tile_in [get_ports {tin*_valid tin*_data tin*_addr tin*_last}]
 set_input_delay {*}$core -max $budget $tile_in
-# Minimum as in functional mode
-set_input_delay {*}$core -min 150 $tile_in
+set_input_delay {*}$core -min 0 $tile_in
 set_output_delay {*}$core -max $budget [get_ports tin*_ready]
 set_output_delay {*}$core -min 0 [get_ports tin*_ready]
 

@@ -90,14 +90,27 @@ global route: setup at SS              -233.6 ps   -172.0 ps
 global route: wire length              2.092 m     2.021 m
 =====================================  ==========  ==========  ==========
 
-This change is in the flow (``sdc/kopje_rtc.func.sdc`` and the shift mode's
-SDC). It does not touch the overflow by itself: the strips lose their share,
-and the channel between the rows gains it (339 on M6 against 220).
+It did not touch the overflow by itself: the strips lost their share, and
+the channel between the rows gained it (339 on M6 against 220). The change
+went into the flow (04313e8) and was taken back, because the sign-off
+command's sdc check holds every input's minimum delay at 0 or below. Our CI
+run at 522703a (in a clean clone, 2 threads) failed there, on the top's early
+run on its synthesized netlist:
+
+::
+
+    FAIL  sdc          19 of 21 items passed, 105 s
+            fail input_delay/func: tin0_addr[0], tin0_addr[10], tin0_addr[11] and 1141 more: [0.15, 0.55] ns as written at SS (min at most 0, max at least 0.55)
+
+So the tile-in padding stays a design problem: the edge registers must sit
+no later than the reference register, or the tree must share more of its
+path with it, and the hold buffers stay in the count of finding Q3.
 
 No cells in the channels (run 61)
 ---------------------------------
 
-Run 61 adds two changes to run 60. The floorplan cuts the standard-cell rows
+Run 61 adds two changes to run 60, so its figures also carry the tile-in
+hold budget that was taken back; run 63 repeats it without that budget. The floorplan cuts the standard-cell rows
 in the channel between the rows and below the south row back to the column
 channels and strips (setting ``channel_cells 0``, 59 rows), so that nothing
 can be placed there. Placement blockages did the same in a first try but
@@ -143,14 +156,15 @@ than 150 um: the worst path, ``u_steer3.column_credit_q[0]`` in column 3's
 fence back to ``u_steer3.tin_ready`` in the west strip, has three wire
 segments of 257 to 319 ps (-333.5 ps). The route stage's repair, which run 46
 took from -233.6 to -44.9 ps, has not yet run on this top, and neither has its
-detailed route. Both changes are in the flow.
+detailed route. The rows and the placement stage's edge choice are in the
+flow; run 60's hold budget is not.
 
 What was not run
 ----------------
 
-None of runs 59 to 61 went past global route in the flow, and the route
+None of runs 59 to 63 went past global route in the flow, and the route
 stage's repair and detailed route have not run on a top with these changes.
 Run 62, a detailed route of run 61's global route without the route stage's
-repair, as run 58 was for run 49, was started in a scratch build folder; its
-figures at landing are in the run table. The south row stays mirrored: R0
-(run 59) is not in the flow.
+repair, as run 58 was for run 49, was stopped during its first pass (9,074
+violations at 40%) when the hold budget was taken back, to free the machine for
+run 63. The south row stays mirrored: R0 (run 59) is not in the flow.
