@@ -366,9 +366,9 @@ Findings
        of the 444 on M6 in the channel between the rows, which the far
        columns' buses fill, and five capacity and floorplan changes moved the
        overflow rather than removing it (runs 50 to 57, record 27). The
-       buses ran there because placement had put their repeaters into the
-       channel between the rows and below the south row; with no cells in
-       those channels the global route fell to 450, 60 of it on M6 in the
-       channel between the rows (run 61, with a tile-in hold budget that was
-       taken back, record 28); not yet routed
+       buses ran there partly because placement had put their repeaters into
+       the channel between the rows; with no cells there the global route fell
+       to 450 with a tile-in hold budget that was taken back (run 61) and rose
+       to 861 without it (run 63, record 28), so the cells stay; not yet
+       routed
      - open

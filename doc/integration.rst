@@ -499,12 +499,13 @@ The open items are the rows of ``signoff/pending`` after release 1.0 (runs
        8,933 in runs 27 to 32, in and beside the 12 um column channels (record
        25); with 22.752 um column channels (0f67a42) it fell to 530 (run 46),
        most of it on M6 in the channel between the rows (record 27), where
-       placement had put the long buses' repeaters that fell over a slice; with
-       no cells in that channel or below the south row (04313e8) the built
-       top's global route fell to 450, 308 of it on M6 and mostly at the
-       slices' west pins (run 61, with a tile-in hold budget since taken back,
-       record 28); the route stage's repair and detailed route have not run on
-       it, and the route settings still allow congestion and keep violations
+       placement had put the long buses' repeaters that fell over a slice;
+       without cells in that channel the global route fell to 450 only
+       together with a tile-in hold budget that the sign-off command does not
+       accept (run 61), and gave 861 without it (run 63, record 28), so the
+       flow keeps the cells; the route stage's repair and detailed route have
+       not run on the wider top, and the route settings still allow congestion
+       and keep violations
    * - ``stage_margins``
      - slice passes (run 35 on run 33's layout: placement +3.6, tree +23.4,
        global route -8.1 and final +1.7 ps from the signed-off mean of the worst

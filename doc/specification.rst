@@ -346,10 +346,7 @@ Column ``k`` holds the pair of port ``k``: slice ``2k`` in the north row (R0) an
 slice ``2k+1`` in the south row (MX), so that both south pin edges face the
 12 um channel between the rows. Columns are 161.28 um apart with 22.752 um
 column channels. The channel between the rows carries wiring only and stays a
-plain 12 um channel: it has no standard-cell rows, and neither has the channel
-below the south row, so that the repeaters of the long buses stand in the
-column channels at their buses' heights instead of drawing the buses into
-these channels (record 28). The column channels also hold the pairs' column and merge
+plain 12 um channel. The column channels also hold the pairs' column and merge
 registers, and their width comes from the wiring that crosses between the rows
 inside them (below). A west strip of 19.3 um holds the tile-in port registers and the
 steering, an east strip of 38.7 um the coded-out buffers and the metadata

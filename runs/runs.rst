@@ -765,3 +765,15 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `28 <records/28-top-bus-repeaters.rst>`_
+   * - 63
+     - 1424f1a (built in a scratch build folder)
+     - kopje_rtc
+     - tree (8,572 hold buffers) and the route stage's global route (14 and 13 threads), run 61 without the tile-in hold budget: the cut rows alone, taken back to cells in the channels
+     - -294.1 (global route)
+     - -19,113.0
+     - -30.7 (FF)
+     - 861 (M6 681)
+     - --
+     - 208,187
+     - 69,742
+     - `28 <records/28-top-bus-repeaters.rst>`_

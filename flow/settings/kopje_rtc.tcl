@@ -25,10 +25,10 @@ set tap_distance 25
 # the top's M7 grid and brought the overflow to 524.
 set column_channel 22.752
 set row_channel 12.0
-# No cells in the channel between the rows or below the south row. Placement put the long buses' repeaters
-# that fell over a slice into those channels, which drew the buses off the M6 tracks over the slices; kept
-# out, they land in the column channels at the bus's height (record 28).
-set channel_cells 0
+# Cells may stand in the channel between the rows and below the south row. Without them (0) the long buses'
+# repeaters moved to the column channels, but the buses still took the channel between the rows and the
+# global route got worse, 861 against 530 (runs 63 and 49, record 28).
+set channel_cells 1
 set edge_channel 4.32
 set strip_min_width 10.0
 set strip_utilization 0.38

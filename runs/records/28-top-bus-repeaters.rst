@@ -156,8 +156,39 @@ than 150 um: the worst path, ``u_steer3.column_credit_q[0]`` in column 3's
 fence back to ``u_steer3.tin_ready`` in the west strip, has three wire
 segments of 257 to 319 ps (-333.5 ps). The route stage's repair, which run 46
 took from -233.6 to -44.9 ps, has not yet run on this top, and neither has its
-detailed route. The rows and the placement stage's edge choice are in the
-flow; run 60's hold budget is not.
+detailed route. Run 60's hold budget is not in the flow, so run 63 judges
+the rows without it.
+
+Without the hold budget (run 63)
+--------------------------------
+
+Run 63 is run 61 with the tile-in minimum input delay back at 0, built from
+1424f1a in the same scratch build folder (14 threads to the tree, 13 for the
+global route). The tree put in 8,572 hold buffers, and the global route came
+to 861, 681 of it on M6 and 446 of that in the channel between the rows, with
+setup at -294.1 ps. The repeaters are out of the channel, but at x = 260 um
+it still carries 468 wires: 142 of ``u_steer2``'s tile-in bus, 83 of
+``u_steer3``'s, 80 of ``u_merge0``'s coded-out bus and 64 slice metadata
+wires. So the repeaters were one cause, not the only one: the router still
+prefers the channel, whose two-dimensional capacity is large (record 27), and
+in run 61 the west strip without its tile-in hold buffers gave the buses other
+ways out.
+
+=====================================  ==========  ==========  ==========
+global route                           run 49      run 61      run 63
+=====================================  ==========  ==========  ==========
+overflow (M6)                          530 (444)   450 (308)   861 (681)
+M6 in the channel between the rows     220         60          446
+hold buffers after the tree            9,410       2,165       8,572
+setup at SS                            -233.6 ps   -333.5 ps   -294.1 ps
+=====================================  ==========  ==========  ==========
+
+Run 63 is worse than the flow without the change, so the setting goes back to
+cells in the channels (``channel_cells 1``). The code for the cut rows and the
+placement stage's edge choice stays. With the setting back, the top's
+floorplan is byte-identical to run 43's (checked at 1424f1a's successor), and
+with rows in the channels the edge choice takes the same edges as before, by
+reading the code; the top's placement was not rerun with it.
 
 What was not run
 ----------------
