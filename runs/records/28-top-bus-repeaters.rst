@@ -110,10 +110,10 @@ No cells in the channels (run 61)
 ---------------------------------
 
 Run 61 adds two changes to run 60, so its figures also carry the tile-in
-hold budget that was taken back; run 63 repeats it without that budget. The floorplan cuts the standard-cell rows
-in the channel between the rows and below the south row back to the column
-channels and strips (setting ``channel_cells 0``, 59 rows), so that nothing
-can be placed there. Placement blockages did the same in a first try but
+hold budget that was taken back; run 63 repeats it without that budget. The
+floorplan cuts the standard-cell rows in the channel between the rows and
+below the south row back to the column channels and strips (setting
+``channel_cells 0``, 59 rows), so that nothing can be placed there. Placement blockages did the same in a first try but
 global placement counted their area into every fence and diverged
 (GPL-0305), so the rows themselves go. The placement stage, which moves a
 cell that repair left over a slice to the nearest edge of the slice's halo,
