@@ -85,7 +85,7 @@ top_views = $(if $(filter kopje_rtc,$(1)),$(slice_views))
 
 build/%/.cts.md5: build/%/4_place.odb $$(call top_views,$$*) FORCE
 	@$(stamp) $@ build/$*/4_place.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/cts.tcl \
-	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(if $(filter kopje_rtc,$*),flow/cts_delay.tcl flow/cts_scan.tcl flow/scan.tcl)
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(if $(filter kopje_rtc,$*),flow/cts_delay.tcl flow/cts_scan.tcl flow/scan.tcl flow/hold_top.tcl)
 
 build/%/5_1_cts.odb: build/%/.cts.md5
 	$(call openroad,$*,flow/cts.tcl,5_1_cts)
@@ -108,7 +108,7 @@ route_env = $(if $(filter $(1),$(LEVEL)),ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CON
 
 build/%/.route.md5: build/%/5_1_cts.odb FORCE
 	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
-	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(if $(filter kopje_rtc,$*),flow/route_top.tcl) \
+	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(if $(filter kopje_rtc,$*),flow/route_top.tcl flow/hold_top.tcl) \
 	  $(call route_limits,$*)
 
 build/%/5_2_route.odb: build/%/.route.md5

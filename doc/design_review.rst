@@ -245,7 +245,9 @@ Findings
        clock leaf and location (flow/cts_scan.tcl, record 20). On run 24's tree
        the hold buffers on scan paths fall from 3,580 to 46 and all hold
        buffers from 12,165 to 8,415. The rest sit on tile-in and other input
-       paths, whose inputs may change at the mean arrival.
+       paths, whose inputs may change at the mean arrival. The tile-in edge
+       gates take their clock ahead of the mean (flow/cts_delay.tcl), and the
+       top's hold repair may use a delay cell (flow/hold_top.tcl).
      - Top tree stage, hold buffers before and after (record 20; run 29 with
        the re-stitch on a new placement: 10,280 for 2,075 endpoints; run 32:
        9,520 for 2,606, no lockup latch). The input paths' padding comes from
@@ -253,7 +255,13 @@ Findings
        Run 43: 9,410, 8,619 of them in the west strip on tile-in. A tile-in
        minimum input delay of 150 ps took them to 2,630 (run 60), but the
        sign-off command's sdc check holds every input's minimum at 0 or
-       below, so the change was taken back (record 28).
+       below, so the change was taken back (record 28). The tile-in padding
+       comes from the derates on both sides of the port budget (about 64 ps
+       a bit at FF with the edge registers at the mean). The tree stage now
+       clocks three of the four edge gates 32 to 40 ps ahead of the mean and
+       pads hold with HB3xp67 delay cells: 3,801 hold cells on run 43's
+       placement, with setup TNS at SS -8.2 ns against -7.2 ns (run 69,
+       record 29). Not routed
      - failing
    * - Q4
      - After the tree, port paths miss their budgets in functional mode:

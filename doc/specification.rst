@@ -475,6 +475,20 @@ the worst 1,000 endpoints without it; the tree stage repairs setup to 10 ps and
 hold to 10 ps; the route stage repairs hold to 25 ps in the slice and 20 ps at
 the top; the ECO stage repairs hold to 15 ps on the extracted layout.
 
+Most of the top's hold repair pads tile-in bits. Their inputs may change at
+the reference register's early clock arrival, while each edge register
+captures at its own late arrival, and the 5% derates on about 520 ps of
+insertion at FF make a gap of about 60 ps a bit with the register at the mean.
+The top's hold repair may therefore use the kit's HB3xp67 delay cell, which
+the technology set-up otherwise bars with the other cells below x1 drive. It
+gives 30.9 ps at FF in 0.324 um of row, against 13.7 ps in 0.27 um for a
+BUFx2, so a bit takes two or three cells instead of five to seven. The same
+bits leave little setup margin at SS, because a padding cell is about twice as
+slow there. The tree stage also clocks the tile-in edge registers about 35 ps
+ahead of the mean at SS, within the port registers' 50 ps. That takes about
+22 ps off a bit's padding at FF and 35 ps off its setup budget at SS, and since
+the padding is about twice as slow at SS, setup gains a little.
+
 Power
 -----
 

@@ -1,6 +1,8 @@
 # Clock balance at the top: the slices against the top's registers, and clk_axi behind a delay chain to
 # meet clk at the crossing registers
 
+source [file join $::flow_dir hold_top.tcl]
+
 # Delay chain between a clock port and the loads of its net, less the given instances
 proc insert_clock_delay {port_name keep master_name} {
   set block [ord::get_db_block]
@@ -357,6 +359,104 @@ foreach inst [$block getInsts] {
     set pin [clock_arrival_at [$inst findITerm $sram_clock_pin] $slow_corner]
     utl::info FLW 557 "[$inst getName]: its registers at [format %.1f [expr {$pin + [block_latency [[$inst getMaster] getName] $slow_corner]}]] ps after balancing."
   }
+}
+
+# Tile-in edge registers ahead of the mean (finding Q3). A tile-in bit may change at the reference
+# register's early arrival and is captured at its edge register's late arrival, so with the registers at the
+# mean each bit needed about 60 ps of hold padding at FF. Each gate that clocks them takes its clock from
+# a net higher up the tree, so that its registers lie cts_tile_in_lead ps ahead of the mean at
+# the slow corner, inside the port registers' 50 ps.
+proc registers_below {net} {
+  lassign [tree_fanout $net] nets sinks
+  set found {}
+  foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  foreach child $nets {
+    lappend found {*}[registers_below $child]
+  }
+  return $found
+}
+
+proc load_count {net} {
+  return [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [mean_clock_arrival clk $slow_corner]
+foreach name [lsort [lmap inst [$block getInsts] {expr {[string match $cts_tile_in_gates [$inst getName]] ? [$inst getName] : ""}}]] {
+  if {$name eq ""} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set registers [registers_below [[$gate findITerm GCLK] getNet]]
+  set arrival [expr {[tcl::mathop::+ {*}[lmap iterm $registers {clock_arrival_at $iterm $slow_corner}]] / [llength $registers]}]
+  set excess [expr {$arrival - ($mean - $cts_tile_in_lead)}]
+  set input [$gate findITerm CLK]
+  set net [$input getNet]
+  set gate_arrival [net_arrival $net $slow_corner]
+
+  # Nets up the tree through buffers whose drivers lie within cts_balance_reach of the gate, nearest the
+  # wanted arrival first. The new wire to the gate adds delay, so each is timed and kept only if the
+  # registers land within 10 ps of the lead.
+  lassign [$input getAvgXY] found gate_x gate_y
+  set wanted [expr {$gate_arrival - $excess}]
+  set candidates {}
+  set chain $net
+  while {1} {
+    set driver [$chain getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set chain [[[$driver getInst] findITerm A] getNet]
+    set source [$chain getFirstOutput]
+    if {$source eq "NULL"} {
+      break
+    }
+    lassign [$source getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $cts_balance_reach * $dbu} {
+      break
+    }
+    lappend candidates [list $chain [expr {abs([net_arrival $chain $slow_corner] - $wanted)}]]
+  }
+  set moved ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+    $input disconnect
+    $input connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved [expr {[tcl::mathop::+ {*}[lmap iterm $registers {clock_arrival_at $iterm $slow_corner}]] / [llength $registers]}]
+    if {abs($moved - ($mean - $cts_tile_in_lead)) <= 10} {
+      break
+    }
+    set moved ""
+  }
+  if {$moved eq ""} {
+    $input disconnect
+    $input connect $net
+    utl::info FLW 560 "$name: registers at [format %.1f $arrival] ps against the mean's [format %.1f $mean] ps, kept."
+    continue
+  }
+
+  # The buffers left without loads go
+  set removed 0
+  while {[load_count $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  utl::info FLW 560 "$name: registers from [format %.1f $arrival] to [format %.1f $moved] ps against the mean's\
+    [format %.1f $mean] ps, $removed delay buffers bypassed."
 }
 
 # A second clock's tree waits for clk at the registers that cross between them (finding R3): their mean

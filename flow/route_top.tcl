@@ -1,4 +1,6 @@
-# M6 over the slices for the top's global route
+# M6 over the slices for the top's global route, and the top's hold repair
+
+source [file join $::flow_dir hold_top.tcl]
 
 # With the slice's thin M6 lines as obstructions the global router saw no free track over the slices
 # (horizontal capacity 0 there in run 16's congestion report). The lines therefore come out for global

@@ -139,6 +139,9 @@ set cts_balance_max 8
 # driver is within cts_balance_reach (um) and whose arrival brings it nearest the target
 set cts_balance_late 30
 set cts_balance_reach 60
+# The gates of the tile-in edge registers, which lead the registers' mean by this much at SS (ps)
+set cts_tile_in_gates u_steer*.u_edge_gate.u_icg
+set cts_tile_in_lead 35
 # Scan chains stitched again on the built tree (flow/cts_scan.tcl)
 # A flop-to-flop scan hop has about 20 ps at FF and 55 ps at SS between clock-to-QN and the SI hold check with
 # its uncertainty (trial on the balanced tree, record 20). Skew and the derate on the tree below the common
@@ -162,6 +165,10 @@ set cts_scan_lockup_shortfall 50
 set cts_scan_lockup_cell DLLx1_ASAP7_75t_R
 set cts_setup_margin 10
 set cts_hold_margin 10
+# Hold repair may use this delay cell, which the kit's set-up bars elsewhere (flow/hold_top.tcl). HB4xp67
+# overshoots a tile-in bit with two cells of about 40 ps at FF, and HB2xp67 takes 5,209 cells against
+# HB3xp67's 3,795 (record 29).
+set hold_delay_cells HB3xp67_ASAP7_75t_R
 
 # Routing
 # M6 over the slices is the buses' main horizontal resource, and its free tracks are clean and straight.
