@@ -15,7 +15,7 @@ stamp = $(PYTHON) flow/stamp.py
 openroad = LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(2) > build/$(1)/logs/$(3).log 2>&1 \
   || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
-.PHONY: tech synth synth-timing floorplan pdn place place-check cts route finish eco slice-place top-place slice-final top-final \
+.PHONY: tech synth synth-timing floorplan pdn place place-check cts global-route route finish eco slice-place top-place slice-final top-final \
   slice-views ci signoff clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
@@ -27,6 +27,7 @@ floorplan: build/$(LEVEL)/2_floorplan.odb
 pdn: build/$(LEVEL)/3_pdn.odb
 place: build/$(LEVEL)/4_place.odb
 cts: build/$(LEVEL)/5_1_cts.odb
+global-route: build/$(LEVEL)/5_2_global_route.odb
 route: build/$(LEVEL)/5_2_route.odb
 finish: build/$(LEVEL)/6_final.gds
 eco: build/$(LEVEL)/eco/6_final.gds
@@ -90,7 +91,7 @@ build/%/.cts.md5: build/%/4_place.odb $$(call top_views,$$*) FORCE
 build/%/5_1_cts.odb: build/%/.cts.md5
 	$(call openroad,$*,flow/cts.tcl,5_1_cts)
 
-# Global and detailed route
+# Global route with repair, then detailed route, each with its own database
 # ROUTE_CONGESTION_ITERATIONS, ROUTE_END_ITERATION and ROUTE_HOLD_MARGIN, when given, stand in for the
 # settings of the level that LEVEL names, and ROUTE_REPAIR=0 skips its repair on the global route. They
 # apply to that level alone: the top's limits once rebuilt the slice's route stage with them, since
@@ -99,17 +100,25 @@ ROUTE_CONGESTION_ITERATIONS ?=
 ROUTE_END_ITERATION ?=
 ROUTE_HOLD_MARGIN ?=
 ROUTE_REPAIR ?=
-route_limits = $(if $(filter $(1),$(LEVEL)),$(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_END_ITERATION)$(ROUTE_HOLD_MARGIN)$(ROUTE_REPAIR),--text \
-  "congestion=$(ROUTE_CONGESTION_ITERATIONS) end=$(ROUTE_END_ITERATION) hold=$(ROUTE_HOLD_MARGIN) repair=$(ROUTE_REPAIR)"))
+route_limits = $(if $(filter $(1),$(LEVEL)),$(if $(filter global,$(2)),$(if $(ROUTE_CONGESTION_ITERATIONS)$(ROUTE_HOLD_MARGIN)$(ROUTE_REPAIR),--text \
+  "congestion=$(ROUTE_CONGESTION_ITERATIONS) hold=$(ROUTE_HOLD_MARGIN) repair=$(ROUTE_REPAIR)"),$(if $(ROUTE_END_ITERATION),--text \
+  "end=$(ROUTE_END_ITERATION)")))
 # make puts command-line variables into every recipe's environment, so the other level gets them blank
 route_env = $(if $(filter $(1),$(LEVEL)),ROUTE_CONGESTION_ITERATIONS=$(ROUTE_CONGESTION_ITERATIONS) \
   ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_REPAIR=$(ROUTE_REPAIR),\
   ROUTE_CONGESTION_ITERATIONS= ROUTE_END_ITERATION= ROUTE_HOLD_MARGIN= ROUTE_REPAIR=)
 
-build/%/.route.md5: build/%/5_1_cts.odb FORCE
-	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/route.tcl \
+build/%/.global_route.md5: build/%/5_1_cts.odb FORCE
+	@$(stamp) $@ build/$*/5_1_cts.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/global_route.tcl \
 	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) $(if $(filter kopje_rtc,$*),flow/route_top.tcl flow/hold_top.tcl) \
-	  $(call route_limits,$*)
+	  $(call route_limits,$*,global)
+
+build/%/5_2_global_route.odb: build/%/.global_route.md5
+	$(call route_env,$*) $(call openroad,$*,flow/global_route.tcl,5_2_global_route)
+
+build/%/.route.md5: build/%/5_2_global_route.odb FORCE
+	@$(stamp) $@ build/$*/5_2_global_route.odb flow/common.tcl flow/report.tcl flow/route.tcl flow/settings/$*.tcl \
+	  $(call route_limits,$*,detailed)
 
 build/%/5_2_route.odb: build/%/.route.md5
 	$(call route_env,$*) $(call openroad,$*,flow/route.tcl,5_2_route)

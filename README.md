@@ -120,15 +120,19 @@ floorplan check on the placed slice, and the top's synthesis with `signoff run
 --early`.
 
 Each stage of the flow is a make target that reruns when the content of its
-inputs changes: `make synth|floorplan|pdn|place|cts|route|finish|eco
-LEVEL=rtc_slice` (or `kopje_rtc`), `make slice-final`, `make slice-views
+inputs changes: `make
+synth|floorplan|pdn|place|cts|global-route|route|finish|eco LEVEL=rtc_slice`
+(or `kopje_rtc`), `make slice-final`, `make slice-views
 SLICE_VIEWS_FROM=6_final`, `make top-final SLICE_VIEWS_FROM=6_final`. Results
 go to `build/`, which is not kept in git. The top can start from the slice's
 clock-tree views (`SLICE_VIEWS_FROM=5_1_cts`) with its GDS taken from the
 slice's final layout (`SLICE_GDS_FROM=eco/6_final`), and
 `ROUTE_CONGESTION_ITERATIONS`, `ROUTE_END_ITERATION`, `ROUTE_HOLD_MARGIN` and
 `ROUTE_REPAIR=0` on the command line cut the routing of the level that
-`LEVEL` names short or skip its repair on the global route. Run 32 was made,
+`LEVEL` names short or skip its repair on the global route. The global route
+with its repair and the detailed route write databases of their own
+(`5_2_global_route.odb`, `5_2_route.odb`), so that the top's routing can span
+two sessions. Run 32 was made,
 with run 25's slice in `build/rtc_slice`, by
 
     make top-final LEVEL=kopje_rtc SLICE_VIEWS_FROM=eco/6_final THREADS=10 \
