@@ -777,3 +777,99 @@ placed instances where the stage is placement.
      - 208,187
      - 69,742
      - `28 <records/28-top-bus-repeaters.rst>`_
+   * - 64
+     - d526a0d (trial setting: HB1xp67 to HB4xp67 allowed, no lead)
+     - kopje_rtc
+     - top from synthesis to its tree by make in a scratch build folder (12 threads); placement byte-identical to run 43's; hold repair takes HB4xp67: 3,407 hold cells
+     - -194.2 (tree)
+     - -20,894.9
+     - -41.1 (FF)
+     - --
+     - --
+     - 208,187
+     - 64,839
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 65
+     - d526a0d (trial setting: HB2xp67, no lead)
+     - kopje_rtc
+     - tree stage's script on run 64's placement (6 threads): 5,209 hold cells
+     - -153.3 (tree)
+     - -13,929.0
+     - -48.2 (FF)
+     - --
+     - --
+     - 208,187
+     - 66,641
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 66
+     - d526a0d (trial setting: HB3xp67, no lead)
+     - kopje_rtc
+     - tree stage's script on run 64's placement (6 threads): 3,795 hold cells
+     - -162.1 (tree)
+     - -12,199.5
+     - -41.4 (FF)
+     - --
+     - --
+     - 208,187
+     - 65,227
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 67
+     - d526a0d (trial: untimed lead, BUFx2)
+     - kopje_rtc
+     - tree stage's script on run 64's placement (4 threads), tile-in lead by predicted arrival with BUFx2 hold buffers: 8,603
+     - -112.5 (tree)
+     - -4,795.9
+     - -34.6 (FF)
+     - --
+     - --
+     - 208,187
+     - 70,035
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 68
+     - d526a0d (trial: untimed lead, HB3xp67)
+     - kopje_rtc
+     - as run 67 with HB3xp67: 3,985 hold cells; u_steer3's edge registers 51.4 ps ahead of the mean
+     - -138.4 (tree)
+     - -9,178.5
+     - -39.4 (FF)
+     - --
+     - --
+     - 208,187
+     - 65,417
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 69
+     - d526a0d (as committed; run from the stage's script)
+     - kopje_rtc
+     - tree stage's script on run 64's placement (4 threads), timed lead and HB3xp67: 3,801 hold cells; three edge gates 32.5 to 39.7 ps ahead of the mean, u_steer3 kept
+     - -171.4 (tree)
+     - -8,240.0
+     - -38.2 (FF)
+     - --
+     - --
+     - 208,187
+     - 65,232
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 70
+     - 2192a15 (run 66's tree)
+     - kopje_rtc
+     - the global-route stage (flow/global_route.tcl) on run 66's tree in a scratch build folder (7 threads): ten-iteration global route 490 (M6 434); its repair on the global route had not ended when this row was written
+     - -305.0 (global route)
+     - -28,931.1
+     - -17.8 (FF)
+     - 490 (M6 434)
+     - --
+     - 208,187
+     - --
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 72
+     - 2192a15
+     - rtc_slice
+     - the slice's route stage in two parts (flow/global_route.tcl, then flow/route.tcl) in a scratch build folder (8 threads) on the signed-off slice's tree: 5_2_route.odb byte-identical to run 33's, so the slice is not rebuilt; 50 minutes and 1 h 41 min
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 18,472
+     - --
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
