@@ -861,6 +861,18 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 71
+     - d526a0d (run 69's tree)
+     - kopje_rtc
+     - ten-iteration global route of run 69's tree with the per-layer heat maps (trial script, 4 threads): M6 overflow 453 in the channel between the rows, 101 at the slice edges, 30 over the slices, 5 in the strips
+     - -209.6 (global route)
+     - -25,454.2
+     - -26.8 (FF)
+     - 642 (M6 568)
+     - --
+     - 208,187
+     - --
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
    * - 72
      - 2192a15
      - rtc_slice

@@ -122,22 +122,27 @@ Global route of the new trees (runs 70 and 71)
 global route (ten iterations)          run 49      run 70      run 71
 =====================================  ==========  ==========  ==========
 tree                                   run 43      run 66      run 69
-overflow, all layers                   530         490
-of it on M6                            444         434
-M6 in the channel between the rows     219         285
-M6 in the slice edge columns           157         118
-M6 over the slices                     48          35
-M6 in the strips                       20          8
-setup at SS                            -233.6 ps   -305.0 ps
-setup TNS at SS                        -27.5 ns    -28.9 ns
-hold at FF                             -28.8 ps    -17.8 ps
+overflow, all layers                   530         490         642
+of it on M6                            444         434         568
+M6 in the channel between the rows     219         285         453
+M6 in the slice edge columns           157         118         101
+M6 over the slices                     48          35          30
+M6 in the strips                       20          8           5
+setup at SS                            -233.6 ps   -305.0 ps   -209.6 ps
+setup TNS at SS                        -27.5 ns    -28.9 ns    -25.5 ns
+hold at FF                             -28.8 ps    -17.8 ps    -26.8 ps
 =====================================  ==========  ==========  ==========
 
 Run 70 is the new global-route stage of the flow on run 66's tree (7
 threads); run 71 is the ten-iteration global route with the per-layer maps
 (gr_map trial script, 4 threads) on run 69's tree. The split of the M6
 overflow by place comes from the routing cells over capacity in the GUI's
-heat maps, as in records 27 and 28.
+heat maps, as in records 27 and 28. Fewer hold cells took overflow off the
+slices' west pins and the strips in both runs, but the channel between the
+rows swings by 170 between two trees that differ only in the tile-in gates'
+clock, so that channel, not the west strip, decides the top's global route
+(records 27 and 28). The lead gains setup on the global route as it did on the
+tree.
 
 Not done
 --------

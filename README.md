@@ -48,8 +48,9 @@ the channels. Record 29 traces the tile-in hold padding to the
 derates on both sides of the tile-in budget, about 64 ps a bit at FF. The tree
 stage now clocks the tile-in edge registers ahead of the mean and pads hold
 with a delay cell, which takes the tree's hold cells from 9,410 to 3,801 on
-run 43's placement (run 69) and the global route to 490 (run 70, on the tree
-with the delay cell alone). The route stage is now two stages, so that the
+run 43's placement (run 69). The global route stood at 490 on the tree with
+the delay cell alone (run 70) and at 642 with the lead as well (run 71), the
+difference lying in the channel between the rows. The route stage is now two stages, so that the
 top's routing can span two sessions, and the slice's two parts reproduce its
 signed-off route byte for byte (run 72).
 
@@ -84,7 +85,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
 | static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 35, f5532e9; 38, a215a57 |
 | DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 35, f5532e9; 38, a215a57 |
-| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells); with no cells in the channel between the rows 450 (308 on M6) with a tile-in hold budget that was taken back and 861 (681 on M6) without it; 490 (434 on M6) with the tree's delay-cell hold padding | 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e; 61, 04313e8; 63, 1424f1a; 70, 2192a15 |
+| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells); with no cells in the channel between the rows 450 (308 on M6) with a tile-in hold budget that was taken back and 861 (681 on M6) without it; 490 (434 on M6) with the tree's delay-cell hold padding and 642 (568 on M6) with the tile-in lead as well | 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e; 61, 04313e8; 63, 1424f1a; 70, 2192a15; 71, d526a0d |
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
 | stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
