@@ -3,10 +3,13 @@
 
 Reads the router's congestion report (congestion_report_file) and the slices' outlines from the floorplan
 stage's log ("macro NAME MASTER ORIENT x1 y1 x2 y2" lines), and draws the die with the slices in grey and
-each routing cell's overflow in red, darker for more.
+each routing cell's overflow in red, darker for more. With --heatmap it reads one layer's routing heat map
+instead (scripts/gr_layer_maps.tcl) and draws one pixel a routing cell, a cell over capacity in orange and
+one more than 15% over in red.
 """
 
 import argparse
+import csv
 import re
 import struct
 import sys
@@ -32,13 +35,54 @@ def write_png(path, width, height, pixels):
     Path(path).write_bytes(png)
 
 
+def heatmap_picture(heatmap, macros, out):
+    rows = list(csv.reader(open(heatmap)))[1:]
+    if not rows:
+        sys.exit(f"{heatmap}: no routing cells")
+    cell = 0.57
+    width = max(int(round(float(row[2]) / cell)) for row in rows)
+    height = max(int(round(float(row[3]) / cell)) for row in rows)
+    pixels = bytearray([255] * (width * height * 3))
+
+    def put(x, y, colour):
+        index = ((height - 1 - y) * width + x) * 3
+        pixels[index:index + 3] = bytes(colour)
+
+    for _, x1, y1, x2, y2 in macros:
+        for y in range(int(float(y1) / cell), int(float(y2) / cell)):
+            for x in range(int(float(x1) / cell), int(float(x2) / cell)):
+                put(x, y, (215, 215, 215))
+    over = 0
+    for x1, y1, _, _, value in rows:
+        value = float(value)
+        if value <= 100:
+            continue
+        over += 1
+        x, y = int(round(float(x1) / cell)), int(round(float(y1) / cell))
+        colour = (230, 120, 0) if value < 115 else (220, 0, 0)
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                if 0 <= x + dx < width and 0 <= y + dy < height:
+                    put(x + dx, y + dy, colour)
+    write_png(out, width, height, pixels)
+    print(f"{out}: {width} x {height} pixels, {over} routing cells over capacity")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="global route congestion report")
+    parser.add_argument("report", help="global route congestion report, or with --heatmap a layer's heat map (CSV)")
     parser.add_argument("floorplan_log", help="floorplan stage log with die_um and macro lines")
     parser.add_argument("out", help="PNG to write")
     parser.add_argument("--um-per-pixel", type=float, default=1.0)
+    parser.add_argument("--heatmap", action="store_true", help="the first argument is a heat map of one layer")
     args = parser.parse_args()
+
+    if args.heatmap:
+        macros = MACRO.findall(Path(args.floorplan_log).read_text())
+        if not macros:
+            sys.exit(f"{args.floorplan_log}: no macro lines")
+        heatmap_picture(args.report, macros, args.out)
+        return
 
     text = Path(args.report).read_text()
     entries = ENTRY.findall(text)

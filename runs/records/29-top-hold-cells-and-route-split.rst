@@ -147,7 +147,13 @@ tree.
 Not done
 --------
 
-No tree of this record has been through detailed routing. The flow's own
-make has not built run 69's tree: runs 65 to 69 ran the stage's script with
-the cell and lead from the environment, on the placement that make built in
-run 64.
+No tree of this record has been through detailed routing. Runs 65 to 69 ran
+the stage's script with the cell and lead from the environment, on the
+placement that make built in run 64. The flow's own make at 2192a15 then
+rebuilt the top to its tree in another scratch folder (4 threads): the same
+placement byte for byte, and a tree whose stage summary, hold-cell count and
+gate moves equal run 69's figure for figure, although the two databases differ
+in their bytes. Its global route (run 74, the flow's global-route stage, 4
+threads) stands at 608 (M6 543), with setup at SS -218.6 ps, against run 71's
+642 on run 69's tree, so whatever differs between the two databases moves the
+global route by 34.

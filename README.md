@@ -101,7 +101,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | `tests/` | unit tests of the RTL (`tests/unit`), proofs that surviving mutants change no output (`tests/formal`) and generated vectors (`tests/cases`) |
 | `sdc/` | constraints per level and mode (`func`, `shift`) |
 | `flow/` | technology set-up, synthesis and one OpenROAD script per stage |
-| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock skew and slew, cell mix, RC and stage-margin correlation, bump array, views' SDC; the congestion map and the count of nets crossing between the rows in each column channel |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock skew and slew, cell mix, RC and stage-margin correlation, bump array, views' SDC; the congestion map (overall, or per layer from the heat maps of `scripts/gr_layer_maps.tcl`) and the count of nets crossing between the rows in each column channel |
 | `signoff/` | sign-off configuration per level, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, correlation tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
