@@ -852,10 +852,10 @@ placed instances where the stage is placement.
    * - 70
      - 2192a15 (run 66's tree)
      - kopje_rtc
-     - the global-route stage (flow/global_route.tcl) on run 66's tree in a scratch build folder (7 threads): ten-iteration global route 490 (M6 434); its repair on the global route had not ended when this row was written
-     - -305.0 (global route)
-     - -28,931.1
-     - -17.8 (FF)
+     - the global-route stage (flow/global_route.tcl) on run 66's tree in a scratch build folder (7 threads): ten-iteration global route 490 (M6 434); its repair: 667 slew buffers, setup to -42.9 ps (32 endpoints), hold to -13.6 ps at FF with 1,147 hold cells; incremental route still running at landing
+     - -42.9 (repair)
+     - -385.2 (32 endpoints)
+     - -13.6 (FF)
      - 490 (M6 434)
      - --
      - 208,187
@@ -883,5 +883,29 @@ placed instances where the stage is placement.
      - --
      - 0
      - 18,472
+     - --
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 73
+     - 2192a15 (run 69's tree)
+     - kopje_rtc
+     - trial detailed route of run 69's tree in a scratch build folder: the global-route stage with ``ROUTE_REPAIR=0`` (642, as run 71), then the detailed-route stage with end iteration 20 (6 threads); 31,944 violations after the first pass (run 58: 39,992), second pass running at landing
+     - --
+     - --
+     - --
+     - 642 (M6 568)
+     - 31,944 (iteration 0)
+     - 208,187
+     - --
+     - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 74
+     - 2192a15
+     - kopje_rtc
+     - the flow's own make from synthesis through the global-route stage in a scratch build folder on the signed-off slice (4 threads): tree stage equal to run 69's figure for figure, global route 608 (M6 543); its repair on the global route had not ended at landing
+     - -218.6 (global route)
+     - -25,808.2
+     - -27.0 (FF)
+     - 608 (M6 543)
+     - --
+     - 208,187
      - --
      - `29 <records/29-top-hold-cells-and-route-split.rst>`_

@@ -144,10 +144,61 @@ clock, so that channel, not the west strip, decides the top's global route
 (records 27 and 28). The lead gains setup on the global route as it did on the
 tree.
 
+The per-layer maps now come from committed scripts: ``scripts/gr_layer_maps.tcl``
+dumps each layer's heat map after the stage's own global route, and
+``scripts/congestion_map.py --heatmap`` draws one. From its saved heat map it
+redraws record 28's run-61 picture byte for byte; run 49's picture of record
+27 did not come out the same from the heat map that we kept for it, so its
+exact source is not known.
+
+The repair on the global route (run 70)
+---------------------------------------
+
+Run 70 went on into the stage's repair on run 66's tree (HB3xp67 padding, no
+lead), against run 46 on run 43's tree:
+
+=======================================  ==========================  ==========================
+repair on the global route               run 46 (run 43's tree)      run 70 (run 66's tree)
+=======================================  ==========================  ==========================
+slew repair                              562 buffers, 509 nets       667 buffers, 609 nets
+setup at SS                              -194.8 to -44.9 ps          -172.1 to -42.9 ps
+                                         (41 endpoints)              (32 endpoints)
+hold at FF                               -39.2 to -2.2 ps            -54.8 to -13.6 ps,
+                                                                     1,147 hold cells
+time (7 threads)                         about 1 h, then about 2 h   about 50 min, 35 min,
+                                         for hold                    then 87 min for hold
+=======================================  ==========================  ==========================
+
+The slew and setup repairs land where run 46's did, and the hold repair is
+faster but stops 13.6 ps short of the 20 ps margin. At landing the stage was
+in its incremental route after detailed placement, which in run 46 had run
+more than 80 minutes.
+
+Trial detailed route (run 73)
+-----------------------------
+
+Run 73 runs the flow's two route stages on run 69's tree in a scratch build
+folder, the first with ``ROUTE_REPAIR=0`` and the second with end iteration
+20, on 6 threads, as run 58 did on run 43's tree. Its global route repeats run
+71's (642). After the first pass it stands at 31,944 violations against run
+58's 39,992, in 64.6 minutes against 39 on 10 threads:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    726      0    549      0    587      0    467      0
+    EOL                  0    642      0    218      0    312      0    203      0     99      0     12
+    Metal Spacing       31    292      0   1190      0    519      0    638      0   1894      0     40
+    Recheck             13   3207      0   2609      0   1201      0    697      0   1171      0    109
+    Short                0    828     23    489     23   1062    109   1030    129   2031     44    184
+    eolKeepOut           0   3999      0    483      0   1908      0    883      0   1254      0     39
+
+It was in its second pass at landing.
+
 Not done
 --------
 
-No tree of this record has been through detailed routing. Runs 65 to 69 ran
+No tree of this record has finished detailed routing. Runs 65 to 69 ran
 the stage's script with the cell and lead from the environment, on the
 placement that make built in run 64. The flow's own make at 2192a15 then
 rebuilt the top to its tree in another scratch folder (4 threads): the same
@@ -157,3 +208,9 @@ in their bytes. Its global route (run 74, the flow's global-route stage, 4
 threads) stands at 608 (M6 543), with setup at SS -218.6 ps, against run 71's
 642 on run 69's tree, so whatever differs between the two databases moves the
 global route by 34.
+
+Run 74's M6 overflow, drawn by ``scripts/congestion_map.py --heatmap`` from
+the heat map that ``scripts/gr_layer_maps.tcl`` dumped on its tree (415 of it
+in the channel between the rows, 116 at the slice edges, 15 over the slices):
+
+.. image:: ../../doc/images/kopje_rtc_gr_m6_run74.png

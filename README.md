@@ -50,7 +50,9 @@ stage now clocks the tile-in edge registers ahead of the mean and pads hold
 with a delay cell, which takes the tree's hold cells from 9,410 to 3,801 on
 run 43's placement (run 69). The global route stood at 490 on the tree with
 the delay cell alone (run 70) and at 642 with the lead as well (run 71), the
-difference lying in the channel between the rows. The route stage is now two stages, so that the
+difference lying in the channel between the rows. A trial detailed route of the
+new tree ended its first pass at 31,944 violations against run 58's 39,992
+(run 73). The route stage is now two stages, so that the
 top's routing can span two sessions, and the slice's two parts reproduce its
 signed-off route byte for byte (run 72).
 
