@@ -117,7 +117,8 @@ build/%/5_2_global_route.odb: build/%/.global_route.md5
 	$(call route_env,$*) $(call openroad,$*,flow/global_route.tcl,5_2_global_route)
 
 build/%/.route.md5: build/%/5_2_global_route.odb FORCE
-	@$(stamp) $@ build/$*/5_2_global_route.odb flow/common.tcl flow/report.tcl flow/route.tcl flow/settings/$*.tcl \
+	@$(stamp) $@ build/$*/5_2_global_route.odb flow/common.tcl flow/report.tcl flow/route.tcl flow/reserved_tracks.tcl \
+	  flow/settings/$*.tcl \
 	  $(call route_limits,$*,detailed)
 
 build/%/5_2_route.odb: build/%/.route.md5
@@ -142,7 +143,7 @@ build/%/6_final.odb build/%/6_final.gds: build/%/.finish.md5
 # (CORNER.spef); without it the ECO extracts its own.
 ECO_SPEF_DIR ?=
 build/%/eco/.eco.md5: build/%/6_final.odb FORCE
-	@$(stamp) $@ build/$*/6_final.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/eco.tcl \
+	@$(stamp) $@ build/$*/6_final.odb build/tech/.tech.md5 flow/common.tcl flow/report.tcl flow/eco.tcl flow/reserved_tracks.tcl \
 	  flow/settings/$*.tcl sdc/$*.func.sdc $(call top_views,$*) \
 	  $(wildcard $(ECO_SPEF_DIR)/*.spef) --text "spef=$(ECO_SPEF_DIR)"
 

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $::flow_dir settings $::level.tcl]
 source [file join $::flow_dir report.tcl]
+source [file join $::flow_dir reserved_tracks.tcl]
 
 read_libs slow fast
 read_db $::build_dir/6_final.odb
@@ -313,12 +314,22 @@ write_stage_reports eco_repair {slow fast}
 set drc_report $report_dir/drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
 set violations [drc_count $drc_report]
+set on_reserved 0
+if {$::level eq "rtc_slice"} {
+  set on_reserved [m6_shapes_on_reserved_tracks $block]
+}
 set summary [open $report_dir/summary.rpt w]
 puts $summary "changed_nets $changed"
 puts $summary "drc_violations $violations"
+if {$::level eq "rtc_slice"} {
+  puts $summary "m6_shapes_on_reserved_tracks $on_reserved"
+}
 close $summary
 if {$violations > 0} {
   error "the ECO's route left $violations violations"
+}
+if {$on_reserved > 0} {
+  error "$on_reserved M6 signal shapes on the top's reserved tracks"
 }
 
 write_db $eco_dir/5_2_route.odb

@@ -178,7 +178,19 @@ module rtc_cout_fifo (
   assign sector_accepted = sector_accepted_q;
   assign last_accepted   = last_accepted_q;
 
-  // Credits bound the queue
-  assert property (@(posedge clk) disable iff (!local_rst_n) !(push && count_q == 3'(DEPTH)));
+  // Credits bound the queue, counted from the first reset after scan shift, which leaves the count and the
+  // slices' credits arbitrary. The flag drives nothing but the assertion.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!local_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!local_rst_n || scan_en || !reset_seen)
+    !(push && count_q == 3'(DEPTH)));
 
 endmodule

@@ -62,7 +62,19 @@ module rtc_out_merge (
   assign sector_last   = column_last_q;
   assign sector_source = column_source_q;
 
-  // Never both slices in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(slice_cout_valid[0] && slice_cout_valid[1]));
+  // Never both slices in one cycle, counted from the first reset after scan shift, which leaves the
+  // slices' state arbitrary. The flag drives nothing but the assertion.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen)
+    !(slice_cout_valid[0] && slice_cout_valid[1]));
 
 endmodule

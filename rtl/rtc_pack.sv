@@ -280,19 +280,21 @@ module rtc_pack #(
     end
   end
 
-  // A flush and a completed word in one cycle would need two queue entries. We check this only from the
-  // first edge that samples rst_n low, because in a gate-level run of the top from a random start the slice
-  // runs on its random state for up to three edges before the top's reset pipeline brings rst_n low. The
-  // flag drives nothing but the assertion, so synthesis removes it.
+  // A flush and a completed word in one cycle would need two queue entries. The check counts only from the
+  // first edge that samples rst_n low outside scan shift. Shift edges load the gated stages while the valid
+  // bits follow advance, and a gate-level run of the top starts on random state for up to three edges before
+  // its reset pipeline brings rst_n low. The flag drives nothing but the assertion, so synthesis removes it.
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(flush_pending & carry_word));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen) !(flush_pending & carry_word));
 
   assign flush_mask      = {256{flush_full}} | below(flush_terms);
   assign carry_word      = stage5_valid & ~stage5_raw & stage5_carry;
