@@ -69,7 +69,7 @@
    "+test=reset_core",
    "+test=reset_axi",
    "+test=reset_both",
-   "+test=random +seed=1",
+   "+test=scan_shift +seed=1",
    "+test=random +seed=2 +axi_lag_ps=100"
   ]
  },

@@ -11,7 +11,8 @@ of the top-level testbench (``test=NAME``), of the slice testbench
 (``slice:NAME``) or flow runs. A run counts as covered where it passes in the
 sign-off command's bench check of its level. Findings Q1 to Q9 were raised
 with the closure work after run 24. Finding C1 came from the closure runs
-(record 25) and changed the plan's column channels.
+(record 25) and changed the plan's column channels. Finding T1 concerns the
+RTL's assertions in scan shift.
 
 State is one of: *covered* (the named test or run exists and passes),
 *failing* (it exists and fails; listed in ``signoff/pending``), *open* (the
@@ -380,3 +381,20 @@ Findings
        to 861 without it (run 63, record 28), so the cells stay; not yet
        routed
      - open
+   * - T1
+     - Scan shift entered while every slice is coding. While ``scan_en`` is 1
+       the clock gates are open, so every shift edge loads the gated stages,
+       and their contents no longer match the valid bits beside them. The
+       ``rtc_pack`` check that a flush and a completed word never meet in
+       one cycle then fires in shift, although the resets after shift clear
+       that state.
+     - low
+     - The functional assertions of ``rtc_pack``, ``rtc_out_merge`` and
+       ``rtc_cout_fifo`` are off while ``scan_en`` is 1 and count again from
+       the next edge that samples their reset low.
+     - ``test=scan_shift`` (24 shifts of 40 edges at 10 ns from full-rate
+       mixed traffic, then both resets at their minimum and four checked
+       tiles a port). Before the change it failed in ``rtc_pack`` at the 17th
+       edge of the ninth shift (seed 1). The other two checks did not fire in
+       RTL with seeds 1 to 5
+     - covered

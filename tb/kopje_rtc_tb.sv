@@ -36,6 +36,10 @@ module kopje_rtc_tb;
   localparam int AXI_LAG_PS = 60;
   localparam int MAX_LAG_PS = 100;
 
+  // Both clock pins run at 10 ns in scan shift
+  localparam int SHIFT_HALF_PS = 5000;
+  localparam int SHIFT_CYCLES = 40;
+
   // Below this lag the AXI4-Lite ports are sampled with the clk ports
   localparam int SPLIT_LAG_PS = 10;
 
@@ -111,6 +115,8 @@ module kopje_rtc_tb;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
+  logic scan_en;
+  logic [8:0] scan_in;
   logic [8:0] scan_out;
 
   kopje_rtc dut (
@@ -179,8 +185,8 @@ module kopje_rtc_tb;
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .scan_en(1'b0),
-    .scan_in(9'd0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -233,8 +239,8 @@ module kopje_rtc_tb;
     finished = 1;
     $display("SUMMARY %s: %0d cycles, %0d tiles checked (%0d raw), %0d dropped, %0d lost in reset, %0d reads checked, %0d resumes checked",
              test_name, cycle, stat_checked, stat_raw, stat_dropped, stat_lost, reads_checked, resume_checked);
-    $display("SUMMARY %0d record beats with two records, %0d records overtaken by a later version's sectors, %0d CTRL writes cut off by rst_axi_n, %0d tile boundaries with ready checked",
-             stat_pairs, stat_overtaken, stat_cut_off, ready_checked);
+    $display("SUMMARY %0d record beats with two records, %0d records overtaken by a later version's sectors, %0d CTRL writes cut off by rst_axi_n, %0d tile boundaries with ready checked, %0d scan shifts",
+             stat_pairs, stat_overtaken, stat_cut_off, ready_checked, stat_shifts);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -246,11 +252,14 @@ module kopje_rtc_tb;
 
   // Clocks and sample points
   // clk_axi rises axi_lag_ps after every other rising edge of clk, as the divider delivers it.
+  // With shift_clock set, both pins run at the shift period and clk_axi also falls after clk, so
+  // it rises with every edge of clk. Each phase takes the mode in force when it starts.
   int period_ps;
   int half_ps;
   int axi_lag_ps;
   longint core_drive_ps;
   longint axi_drive_ps;
+  bit shift_clock;
 
   function automatic real ps(input longint value);
     return real'(value) / 1000.0;
@@ -264,7 +273,12 @@ module kopje_rtc_tb;
   endfunction
 
   // one rising edge of clk, with a rising or falling edge of clk_axi after it
-  task automatic clock_edge(input bit axi_rise);
+  task automatic clock_edge();
+    bit axi_rise;
+    int high_ps;
+    int low_ps;
+    axi_rise = !clk_axi;
+    high_ps = shift_clock ? SHIFT_HALF_PS : half_ps;
     core_sample();
     if (axi_rise && axi_lag_ps < SPLIT_LAG_PS) begin
       axi_sample();
@@ -286,16 +300,24 @@ module kopje_rtc_tb;
       #(ps(axi_lag_ps));
       clk_axi = axi_rise;
     end
-    #(ps(half_ps - axi_lag_ps));
+    #(ps(high_ps - axi_lag_ps));
     clk = 0;
-    #(ps(half_ps - SAMPLE_PS));
+    if (shift_clock) begin
+      low_ps = SHIFT_HALF_PS;
+      #(ps(axi_lag_ps));
+      clk_axi = 0;
+      #(ps(low_ps - axi_lag_ps - SAMPLE_PS));
+    end else begin
+      low_ps = half_ps;
+      #(ps(low_ps - SAMPLE_PS));
+    end
   endtask
 
   initial begin
     real period_ns;
-    bit axi_rise;
     clk = 0;
     clk_axi = 0;
+    shift_clock = 0;
     period_ns = 1.0;
     axi_lag_ps = AXI_LAG_PS;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -309,10 +331,8 @@ module kopje_rtc_tb;
     core_drive_ps = -1;
     axi_drive_ps = -1;
     #(ps(half_ps - SAMPLE_PS));
-    axi_rise = 1;
     forever begin
-      clock_edge(axi_rise);
-      axi_rise = !axi_rise;
+      clock_edge();
     end
   end
 
@@ -351,6 +371,7 @@ module kopje_rtc_tb;
   int stat_raw;
   int stat_pairs;
   int stat_cut_off;
+  int stat_shifts;
   int stat_throttle [4];
 
   //--------------------------------------------------------------------------
@@ -1068,11 +1089,27 @@ module kopje_rtc_tb;
   logic [3:0] tin_taken;
   logic [3:0] sampled_tin_ready;
 
+  // From scan shift entry to the first edge that samples the domain's reset low, the ports are
+  // undefined and are not judged
+  bit core_unjudged;
+  bit axi_unjudged;
+
   // Runs SAMPLE_PS before every clk edge, on the values that the edge samples
   function automatic void core_sample();
     tin_taken = tin_valid & tin_ready;
     sampled_tin_ready = tin_ready;
-    if (checking) begin
+    if (checking && core_unjudged) begin
+      for (int k = 0; k < 4; k++) begin
+        frame_count[k] = 0;
+      end
+      ready_may_change = '1;
+      ready_expected = '0;
+      resume_wait = '0;
+      if (!rst_n) begin
+        core_reset_edge();
+        core_unjudged = 0;
+      end
+    end else if (checking) begin
       // port valid and ready are 0 after every edge that samples rst_n low
       if (!prev_rst_n) begin
         for (int k = 0; k < 4; k++) begin
@@ -1345,6 +1382,14 @@ module kopje_rtc_tb;
     initial begin
       forever begin
         core_step();
+
+        // the crossbar stops in scan shift and drops the tile it was sending
+        if (scan_en) begin
+          tin_valid[k] = 1'b0;
+          driver_busy[k] = 0;
+          continue;
+        end
+
         if (tin_taken[k]) begin
           driver_beat[k]++;
           if (driver_beat[k] == driver_length[k]) begin
@@ -1516,6 +1561,28 @@ module kopje_rtc_tb;
   logic axi_r_offered;
   logic [31:0] axi_sampled_rdata;
 
+  // CTRL reaches tiles from the second edge that samples the reset, and a
+  // write cut off before its response may have been loaded just before
+  function automatic void axi_reset_edge();
+    if (prev_rst_axi_n) begin
+      if (write_applied && !response_seen && taken_awaddr[11:2] == ADDR_CTRL[11:2] && taken_wstrb[0]) begin
+        alternate_from.push_back(write_done_edge);
+        alternate_to.push_back(cycle + 1);
+        alternate_value.push_back(taken_wdata[7:0] & CTRL_RESET);
+        stat_cut_off++;
+      end
+      ctrl_shadow = CTRL_RESET;
+      ctrl_event(cycle + 1, CTRL_RESET);
+    end
+    write_address_taken = 0;
+    write_data_taken = 0;
+    write_applied = 0;
+    response_seen = 0;
+    read_address_taken = 0;
+    read_data_seen = 0;
+    axi_resume = 0;
+  endfunction
+
   // Runs just before every rising edge of clk_axi, on the values that the edge samples
   function automatic void axi_sample();
     axi_sampled_reset_n = rst_axi_n;
@@ -1527,7 +1594,12 @@ module kopje_rtc_tb;
     axi_r_taken = axi_rvalid && axi_rready;
     axi_r_offered = axi_rvalid;
     axi_sampled_rdata = axi_rdata;
-    if (checking) begin
+    if (checking && axi_unjudged) begin
+      if (!rst_axi_n) begin
+        axi_reset_edge();
+        axi_unjudged = 0;
+      end
+    end else if (checking) begin
       if (!prev_rst_axi_n) begin
         if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
             axi_rvalid !== 1'b0) begin
@@ -1564,25 +1636,7 @@ module kopje_rtc_tb;
       end
 
       if (!rst_axi_n) begin
-        // CTRL reaches tiles from the second edge that samples the reset, and a
-        // write cut off before its response may have been loaded just before
-        if (prev_rst_axi_n) begin
-          if (write_applied && !response_seen && taken_awaddr[11:2] == ADDR_CTRL[11:2] && taken_wstrb[0]) begin
-            alternate_from.push_back(write_done_edge);
-            alternate_to.push_back(cycle + 1);
-            alternate_value.push_back(taken_wdata[7:0] & CTRL_RESET);
-            stat_cut_off++;
-          end
-          ctrl_shadow = CTRL_RESET;
-          ctrl_event(cycle + 1, CTRL_RESET);
-        end
-        write_address_taken = 0;
-        write_data_taken = 0;
-        write_applied = 0;
-        response_seen = 0;
-        read_address_taken = 0;
-        read_data_seen = 0;
-        axi_resume = 0;
+        axi_reset_edge();
       end else begin
         // responses only for transfers that were taken
         if (axi_bvalid && !write_applied) begin
@@ -2888,6 +2942,79 @@ module kopje_rtc_tb;
     check_counters();
   endtask
 
+  // Scan shift entered in mid-traffic at full rate, then both resets at their minimum and tiles that
+  // must code as after any reset. Shift edges load the gated stages, so nothing that was in flight
+  // is expected.
+  task automatic run_scan_shift();
+    int rounds;
+    int modes [4];
+    tile_t beats;
+
+    rounds = 24;
+    void'($value$plusargs("rounds=%d", rounds));
+    modes[0] = GEN_CODED;
+    modes[1] = GEN_RAW;
+    modes[2] = GEN_NAN;
+    modes[3] = GEN_MIXED;
+    for (int r = 0; r < rounds; r++) begin
+      set_backpressure(100, 100, 0, 1);
+      set_traffic(GEN_MIXED, 0, 0, INDEX_UNIQUE);
+      wait_cycles(rand_range(5, 100, 300));
+
+      // shift entry
+      core_start();
+      for (int k = 0; k < 4; k++) begin
+        gen_mode[k] = GEN_OFF;
+        if (flight_count[k] < 2) begin
+          report_error($sformatf("bench: tin%0d has %0d unfinished tiles at scan shift entry", k, flight_count[k]));
+        end
+      end
+      if (verbose) begin
+        $display("cycle %0d (%0.3f ns): scan shift from the next edge, %0d tiles unfinished", cycle, $realtime,
+                 tiles_in_flight());
+      end
+      core_unjudged = 1;
+      axi_unjudged = 1;
+      scan_en = 1'b1;
+      shift_clock = 1;
+      tin_valid = '0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      set_backpressure(50, 50, 0, 1);
+      for (int j = 0; j < SHIFT_CYCLES; j++) begin
+        scan_in = 9'(rand32(5));
+        core_step();
+      end
+      stat_shifts++;
+
+      // functional clocks and both resets
+      if (verbose) begin
+        $display("cycle %0d (%0.3f ns): scan shift ends, both resets from the next edge", cycle, $realtime);
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      shift_clock = 0;
+      set_backpressure(100, 100, 0, 1);
+      fork
+        core_reset(8);
+        axi_reset(4);
+      join
+
+      // four checked tiles a port, offered from the first cycle after rst_n
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          make_tile(k, modes[(r + k + j) % 4], beats);
+          want(k, fresh_index(k), beats, reference_code(beats, CTRL_RESET), "tile after scan shift");
+        end
+      end
+      drain(4000);
+      check_wanted();
+      reg_expect(ADDR_CTRL, {24'd0, CTRL_RESET}, "CTRL after scan shift");
+      check_counters();
+    end
+  endtask
+
   // everything at random
   task automatic run_random();
     int pick;
@@ -2931,7 +3058,7 @@ module kopje_rtc_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "reset_core": watchdog_cycles = 40000;
-      "stream", "axi", "random", "same_index": watchdog_cycles = 30000;
+      "stream", "axi", "random", "same_index", "scan_shift": watchdog_cycles = 30000;
       default: watchdog_cycles = 20000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -3014,6 +3141,10 @@ module kopje_rtc_tb;
     axi_arvalid = 1'b0;
     axi_araddr = '0;
     axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_unjudged = 0;
+    axi_unjudged = 0;
     for (int j = 0; j < EVENTS; j++) begin
       cum[j] = 0;
       for (int h = 0; h < HISTORY; h++) begin
@@ -3066,6 +3197,7 @@ module kopje_rtc_tb;
     stat_raw = 0;
     stat_pairs = 0;
     stat_cut_off = 0;
+    stat_shifts = 0;
     window_start = 0;
     window_end = 0;
     window_beats = 0;
@@ -3098,6 +3230,7 @@ module kopje_rtc_tb;
       "reset_axi": runner.run_reset_axi();
       "reset_both": runner.run_reset_both();
       "random": runner.run_random();
+      "scan_shift": runner.run_scan_shift();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
