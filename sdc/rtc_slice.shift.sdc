@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Scan shift: every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its network to the scan flops, the clock gates and the SRAM enables is timed
+# against its shift budget. The functional paths are timed at the shift clock with it.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
