@@ -288,7 +288,7 @@ Findings
        extraction of the top has checked (M5 and M6 come from the routed slice,
        M7 from the platform).
      - high
-     - The top's placement allowance is 110 ps (the slice's 30). On run 24's
+     - The top's placement allowance is 110 ps (the slice's 40). On run 24's
        trial the placement mean read 105.9 ps and the tree stage's, before
        any repair, 20.6 ps, so the gap comes from the built tree (about 800
        ps of insertion under 5% derates), not from the hold buffers. The

@@ -288,8 +288,11 @@ In shift mode ``scan_en`` is 1 and both clock pins run at 10 ns (100 MHz). The
 tester gets 40% of the shift cycle on each side (4.0 ns). The SRAMs' chip
 enables are held off while ``scan_en`` is high. The SRAMs are not in the
 chains, and the repository holds no memory test. The functional SDC holds
-``scan_en`` at 0 and the shift SDC at 1, so a change of ``scan_en`` and a
-capture cycle at speed are timed in neither mode. This is open.
+``scan_en`` at 0, so its functional budget binds nothing. The shift SDC leaves
+it free at both levels, so a change of ``scan_en`` is timed in shift mode
+against its 4.0 ns budget at the scan flops, the clock gates and the SRAM
+enables, together with the functional paths at the shift clock. A capture
+cycle at speed belongs to neither mode and is not timed.
 
 Our shift simulation passes through all 9 chains of run 17's netlist. Shift
 timing is not met there (hold -131.1 ps in flat timing, run 17).

@@ -92,7 +92,8 @@ A tile with ``tin{k}_last`` before its 16th beat (short) or without it on its
 16th beat (long) is dropped whole. A long tile ends at the next beat with
 ``tin{k}_last`` = 1, and its beats up to that one are accepted and discarded.
 Each dropped tile adds one to ``TILES_DROPPED{k}``. A dropped tile produces no
-sector and no record.
+sector and no record. A dropped tile frees its slot at its last beat and from
+then neither counts as unfinished nor holds its index in flight.
 
 ``tin{k}_ready`` is a register output. It changes only at tile boundaries:
 after a beat with ``tin{k}_last`` is accepted, or while no tile is in
@@ -100,7 +101,9 @@ progress. It is 0 while either slice of the pair has no free tile slot (the
 tile now arriving counted), while either slice of the pair has its limit of
 unfinished tiles (see ordering below), and during reset. Otherwise it is 1. A slot that a
 slice frees, or a record that the metadata port accepts, reaches ``tin{k}_ready``
-within 32 ``clk`` cycles.
+within 32 ``clk`` cycles. A slice frees a tile's slot before it presents the
+tile's last sector. While ``tin{k}_ready`` is 0 the crossbar may withdraw its
+offer or offer another tile.
 
 Coded-out
 ~~~~~~~~~
@@ -112,20 +115,21 @@ tile has 3 to 15 sectors and a raw tile 16. Sectors of tiles from the two
 slices can interleave; the sectors of one tile never interleave with another
 tile from the same slice. ``cout{k}_valid`` stays 1 and the sector stays
 unchanged until it is accepted. ``cout{k}_last`` is 0 in reset and whenever
-``cout{k}_valid`` is 0; the data and address are undefined then.
+``cout{k}_valid`` is 0; the data and address are undefined then. A stall on
+one coded-out port holds back only that port's tiles and records.
 
 Metadata
 ~~~~~~~~
 
 A record is 32 bits: the tile index in bits 27 to 0 and the sector code in
 bits 31 to 28. The sector code is the sector count of a coded tile (3 to 15)
-and 0 for a raw tile. A record is sent only after the tile's last sector has
-been accepted on its coded-out port. ``meta_data[31:0]`` holds the first
+and 0 for a raw tile. A record is presented only after the edge at which its
+tile's last sector is accepted on its coded-out port. ``meta_data[31:0]`` holds the first
 record and ``meta_data[63:32]`` the second; ``meta_keep`` is 01 when only the
 low half holds a record and 11 when both do. The high half of an 01 beat is
 zero. ``meta_valid`` stays 1 and the beat stays unchanged until it is accepted.
-``meta_keep`` is 00 from reset until the first beat and then keeps the last
-beat's value while ``meta_valid`` is 0.
+``meta_keep`` is 00 after every edge that samples ``rst_n`` low, until the
+next beat, and then keeps the last beat's value while ``meta_valid`` is 0.
 
 Ordering of writes to one tile index
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +142,10 @@ metadata port. A tile whose index is in flight in one slice of the pair goes
 to that slice, and each slice is in order from tile-in to coded-out and
 metadata. So for two writes of one index on one port, every sector and the
 record of the first write are accepted before the record of the second, and
-the second write's sectors come after the first write's sectors. A memory that
+the second write's sectors come after the first write's sectors. A tile whose
+first beat is accepted at the very edge that accepts the record of an earlier
+write of its index may be in flight with it or not. Such a tile may go to
+either slice. A memory that
 applies sectors and records in acceptance order therefore ends with the second
 version. Each slice holds at most 8 unfinished tiles (first beat seen, record
 not yet accepted at the port).
@@ -147,7 +154,8 @@ AXI4-Lite
 ~~~~~~~~~
 
 The register block is an AXI4-Lite slave with a 12-bit byte address and 32-bit
-data, on ``clk_axi``. It handles one write and one read at a time. Write
+data, on ``clk_axi``. It takes one write's address and data and one read's address at a time, and the
+next while the response or read data waits. Write
 address and write data can arrive in either order or together; the response
 follows once both have been accepted. Addresses are word aligned (bits 1 and
 0 are ignored). Unmapped addresses read as zero and ignore writes, with an
@@ -231,8 +239,9 @@ reset          minimum length  what it does alone
 =============  ==============  ===========================================================
 ``rst_n``      8 ``clk``       clears the slices, the tile steering, the coded-out and
                edges           metadata paths and the counters; ``tin{k}_ready``,
-                               ``cout{k}_valid`` and ``meta_valid`` are 0 after every
-                               edge that samples it low; ``CTRL`` is kept
+                               ``cout{k}_valid`` and ``meta_valid`` are 0 and
+                               ``meta_keep`` 00 after every edge that samples it low;
+                               ``CTRL`` is kept
 ``rst_axi_n``  4 ``clk_axi``   clears the AXI4-Lite state machines and ``CTRL``;
                edges           ``axi_awready``, ``axi_wready``, ``axi_arready``,
                                ``axi_bvalid`` and ``axi_rvalid`` are 0 after every edge
@@ -241,7 +250,9 @@ reset          minimum length  what it does alone
 
 A tile that was partly accepted when ``rst_n`` was asserted is lost. The
 crossbar's remaining beats of it form a short tile after reset, which is
-dropped and counted.
+dropped and counted. ``rst_n`` loses every tile whose record has not been
+accepted. Sectors of such a tile that were already accepted stay in memory
+without a record, so that index is undefined until it is written again.
 
 Edges are counted on the clock of the reset. ``P`` is the first edge that
 samples the pin low and ``R`` the first edge that samples it high again.
@@ -249,8 +260,8 @@ samples the pin low and ``R`` the first edge that samples it high again.
 =====================================================  ==========================================
 event                                                  edge
 =====================================================  ==========================================
-``tin{k}_ready``, ``cout{k}_valid``, ``meta_valid``    0 after ``P``
-cleared                                                
+``tin{k}_ready``, ``cout{k}_valid``, ``meta_valid``    0 (``meta_keep`` 00) after ``P``
+and ``meta_keep`` cleared                              
 top logic and slice port registers in reset            ``P+2`` to ``R+1``
 slice logic in reset                                   ``P+3`` to ``R+2``
 first ``tin_credit`` pulse from each slice             set at ``R+3``
@@ -272,8 +283,9 @@ credit counts have left reset.
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write takes effect at the ``clk_axi`` edge at which ``axi_bvalid`` rises
-(``B``). With the B channel free this is one ``clk_axi`` cycle, two ``clk``
+A write takes effect at the ``clk_axi`` edge ``B`` at which its response is
+loaded (``axi_bvalid`` rises there, or stays high when the previous response is
+taken at the same edge). With the B channel free this is one ``clk_axi`` cycle, two ``clk``
 cycles, after the later of the AW and W handshakes. A new ``CTRL`` value is
 copied into the ``clk`` domain and follows the tile-in beats to the slices, so
 a tile whose first beat is accepted at ``clk`` edge ``B+1`` or later is coded
@@ -281,9 +293,10 @@ with the new value, and a tile whose first beat is accepted at ``B`` or
 earlier with the old one. For example, with AW and W accepted together at
 edge 100, ``CTRL`` changes at edge 102 and tiles starting from edge 103 see
 it. ``rst_axi_n`` acts in the same way, with ``B`` replaced by the second
-``clk_axi`` edge that samples it low. A ``CTRL`` write whose handshakes have
-completed but whose response is cut off by ``rst_axi_n`` may or may not reach
-tiles before the reset value does.
+``clk_axi`` edge that samples it low. A write whose ``axi_bvalid`` has risen has
+taken effect even if ``rst_axi_n`` clears its response. A write whose response
+has not risen by the first ``clk_axi`` edge that samples ``rst_axi_n`` low has
+no effect.
 
 Counters follow events at the ports: ``TILES_IN{k}`` the beat with
 ``tin{k}_last`` that completes a 16-beat tile, ``TILES_DROPPED{k}`` the last
@@ -304,6 +317,9 @@ whose last beat is accepted at edge 99. ``TILES_CODED`` and ``TILES_RAW``
 count a tile when its slice reports it, which is no later than the acceptance
 of its last sector, and may be earlier while that sector waits in the top. A
 read can therefore include a tile whose last sector has not yet been accepted.
+A read counts every tile whose last sector was accepted up to edge ``V-4``. A
+read of ``CTRL`` returns its value from just before the edge ``V`` at which the
+read data is loaded.
 
 ``CLEAR`` clears the counters on edges ``B+2`` and ``B+3``. Events accepted up
 to edge ``B+1`` are cleared and events from ``B+2`` on are counted. A read
@@ -388,10 +404,15 @@ A slice goes on coding while the top holds back its coded-out credits, until
 its output SRAM holds four tiles and seven more coded sectors wait ahead of it,
 so that it has sectors ready for the full rate when the credits return. The
 backlog then leaves at one sector every other cycle while the coder works on
-the tiles behind it. For example, if eight flat tiles reach an idle slice whose
-credits are held back, the first tile leaves on the slice's three credits, and
-when the credits return 400 cycles or more after the eighth tile's last beat,
-the other 21 sectors follow without a gap.
+the tiles behind it. For example, if eight flat tiles (24 sectors) reach an idle slice while
+``cout{k}_ready`` is held at 0, four sectors leave the slice, three on its
+credits and one on the credit that the first sector returns when it enters the
+port register. When ``cout{k}_ready`` rises, 400 cycles or more after the
+eighth tile's last beat, those four are accepted on consecutive edges, the
+fifth three or four edges after the fourth, and the other 19 one every other
+cycle. Counted from the last edge that samples ``cout{k}_ready`` low, the 24th
+sector is accepted at edge 45 or 46, depending on the slice's phase. These
+counts were measured in simulation of the RTL on all four ports (record 30).
 
 Each slice latches ``cfg_code_en`` and ``cfg_max_sectors`` with a tile's first
 beat and codes the whole tile under that configuration.

@@ -29,7 +29,16 @@ of 6 to 8 that splits a group's 16 fields evenly over whole cycles; other
 values stop elaboration.
 
 At full rate each port alternates its tiles between the two slices of its pair,
-so a slice receives a 16-beat burst every 32 cycles. The resources of a slice
+so a slice receives a 16-beat burst every 32 cycles. This holds while no index
+is written again while it is in flight. A second write of an index that is
+still in flight goes to the same slice, so repeated indices break the
+alternation, and both writes of a pair reach one slice as 32 beats back to
+back, where the plan sized the slice's transpose queue for 16-beat bursts. In
+simulation of the RTL with every output ready (record 30), a port whose tiles
+all have one index takes a tile every 32 cycles, half its rate. Writes in
+pairs of one index (A, A, B, B, ...) of mixed tiles on all four ports took
+1,062 to 1,076 cycles for 60 tiles a port against 960, about 115 bytes a
+cycle, and 1,090 cycles with every tile coded. Raw pairs took 960. The resources of a slice
 are then fully used:
 
 =========================  ============================================  ==========
@@ -469,11 +478,16 @@ SRAM read              218 ps clock to ``rd_out``, with a flop directly after
 
 The flow estimates wires before detailed routing with unit R and C taken from
 the extraction of the routed slice (flow/tech/layer_rc.csv), and its stages
-keep these margins: placement times setup with 30 ps more uncertainty before
-the tree, since the placement estimate read 32.7 ps above sign-off's mean of
-the worst 1,000 endpoints without it; the tree stage repairs setup to 10 ps and
-hold to 10 ps; the route stage repairs hold to 25 ps in the slice and 20 ps at
-the top; the ECO stage repairs hold to 15 ps on the extracted layout.
+keep these margins: placement times setup with more uncertainty before the
+tree, 40 ps in the slice and 110 ps at the top. In the slice the placement
+estimate read 32.7 ps above sign-off's mean of the worst 1,000 endpoints
+without it (run 9) and still 29.2 ps above with 30 ps (run 19), and 40 ps
+brought it to +6.0 ps (run 25). At the top the placement mean read 105.9 ps
+and the tree stage's, before any repair, 20.6 ps (run 24), so the gap comes
+from the built tree's insertion under the derates. The tree stage repairs
+setup to 10 ps and hold to 10 ps, the route stage repairs hold to 25 ps in the
+slice and 20 ps at the top, and the ECO stage repairs hold to 15 ps on the
+extracted layout.
 
 Most of the top's hold repair pads tile-in bits. Their inputs may change at
 the reference register's early clock arrival, while each edge register

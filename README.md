@@ -75,7 +75,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | core clock, setup at SS | 1.0 GHz | slice +45.7 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped; the wider top -44.9 ps on its global route after the route stage's repair (41 endpoints, not yet routed) | 35, f5532e9; 36, a215a57; 46, 750ec3e |
 | hold at TT and FF | met | slice +30.7 ps (TT) and +13.5 ps (FF); top met at TT, -32.7 ps at FF (216 endpoints) | 35, f5532e9; 36, a215a57 |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | 16, 043d65d |
-| throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams) | top bench `test=workload`, `make ci` |
+| throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams), while no index is written again while it is in flight; writes in pairs of one index about 115 (mixed tiles) and 112.7 (coded tiles), one index on a port half its rate | top bench `test=workload`, `make ci`; record 30 |
 | pack lanes | 6 to 8 | 8 | top bench |
 | slice cells | plan 27,000; bar 81,000 | 35,774 synthesized | 35, f5532e9 |
 | top cells | plan 16,000; bar 48,000 | 35,441 synthesized (flow's count) | 32, a215a57 |
