@@ -909,3 +909,51 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `29 <records/29-top-hold-cells-and-route-split.rst>`_
+   * - 75
+     - d38de21
+     - rtc_slice
+     - ``make eco`` on a new machine (8 threads) with the assertion change; global route 0 overflow, detailed route 0 violations and no M6 shape on a reserved track, finish +35.6 ps at SS and +13.3 ps hold at FF; ECO, views and sign-off below in record 30
+     - +35.6 (finish)
+     - 0.0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 18,472
+     - 35,816
+     - `30 <records/30-scan-shift-assertions-and-scan-enable-timing.rst>`_
+   * - 76
+     - 5d6e788
+     - kopje_rtc
+     - the top through placement on run 75's tree-stage views (4 threads), for ``scan_en`` in shift mode at placement (setup +4,125.6 ps at SS, hold +93.0 ps at FF, ideal clocks)
+     - -403.0 (placement)
+     - -33,479.9
+     - --
+     - --
+     - --
+     - 208,187
+     - 60,525
+     - `30 <records/30-scan-shift-assertions-and-scan-enable-timing.rst>`_
+   * - 77
+     - d38de21
+     - rtc_slice
+     - the sign-off command on run 75's ECO layout (8 threads) with 5d6e788's shift constraints: SIGNOFF PASS, 27 checks passed; setup from ``scan_en`` in shift mode +5,339.5 ps at SS; our own checks pass except the stage margins (tree +25.8 ps against 25)
+     - +26.6
+     - 0.0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 18,454
+     - 35,813
+     - `30 <records/30-scan-shift-assertions-and-scan-enable-timing.rst>`_
+   * - 78
+     - 5d6e788
+     - kopje_rtc
+     - run 76 continued through the tree stage (4 threads): setup at SS -171.2 ps, hold at FF -23.6 ps; from ``scan_en`` in shift mode on placement parasitics +3,989.6 ps setup at SS and +99.6 ps hold at FF
+     - -171.2 (tree)
+     - -7,920.5
+     - -23.6 (FF)
+     - --
+     - --
+     - 208,187
+     - --
+     - `30 <records/30-scan-shift-assertions-and-scan-enable-timing.rst>`_

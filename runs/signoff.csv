@@ -21,15 +21,15 @@ kopje_rtc,timed_endpoints,72040
 kopje_rtc,wire_length_um,1.89138e+06
 rtc_slice,bench_cycles,10800
 rtc_slice,bench_slice_cycles_per_tile,32
-rtc_slice,cell_area_um2,7672.07
+rtc_slice,cell_area_um2,7762.98
 rtc_slice,core_area_um2,17855
 rtc_slice,die_area_um2,18454.1
 rtc_slice,excepted_endpoints,0
-rtc_slice,exceptions,2
-rtc_slice,hold_slack_ns,0.013513
+rtc_slice,exceptions,1
+rtc_slice,hold_slack_ns,0.011463
 rtc_slice,period_ns,1
-rtc_slice,power_mw,31.6821
-rtc_slice,setup_slack_ns,0.045652
-rtc_slice,synth_cells,35774
-rtc_slice,timed_endpoints,42811
-rtc_slice,wire_length_um,335297
+rtc_slice,power_mw,31.699
+rtc_slice,setup_slack_ns,0.02655
+rtc_slice,synth_cells,35813
+rtc_slice,timed_endpoints,53093
+rtc_slice,wire_length_um,337874

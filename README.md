@@ -61,35 +61,44 @@ signed-off route byte for byte (run 72).
 in the commit message. One change has come since, for a timing report: the
 coded-out buffer's clock-gate enable takes `cout_ready` as its last select
 (f2122a9), with the same cycle behaviour, shown equal to the frozen module by
-an equivalence proof. Both layouts of the release come from that RTL.
+an equivalence proof. Both layouts of the release come from that RTL. A
+second change fixes a design fault (finding T1): the design's assertions count
+only from the first reset after scan shift (d38de21), because shift edges load
+the gated stages while the valid bits follow the functional logic. The flags
+drive nothing, and the two syntheses of each level prove equal module by
+module (`scripts/synth_equiv.py`, record 30), although generated names and 39
+cells of the slice differ.
 
 ## Targets and measured results
 
-Slice figures are the sign-off command's on run 33's layout (run 35, built at
-f5532e9 from run 25's, which was built at 79912fa). Top figures are the
+Slice figures are the sign-off command's on run 75's layout (run 77, SIGNOFF
+PASS, built at d38de21 with the assertion change and judged with the shift
+constraints of 5d6e788), and our own slice checks on it, unless the row says
+otherwise. Top figures are the
 sign-off command's on run 32's layout (run 36, built at a215a57) unless the
 row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +45.7 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped; the wider top -44.9 ps on its global route after the route stage's repair (41 endpoints, not yet routed) | 35, f5532e9; 36, a215a57; 46, 750ec3e |
-| hold at TT and FF | met | slice +30.7 ps (TT) and +13.5 ps (FF); top met at TT, -32.7 ps at FF (216 endpoints) | 35, f5532e9; 36, a215a57 |
+| core clock, setup at SS | 1.0 GHz | slice +26.6 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped; the wider top -44.9 ps on its global route after the route stage's repair (41 endpoints, not yet routed) | 77, d38de21; 36, a215a57; 46, 750ec3e |
+| hold at TT and FF | met | slice +28.0 ps (TT) and +11.5 ps (FF) in both modes; top met at TT, -32.7 ps at FF (216 endpoints) | 77, d38de21; 36, a215a57 |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | 16, 043d65d |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams), while no index is written again while it is in flight; writes in pairs of one index about 115 (mixed tiles) and 112.7 (coded tiles), one index on a port half its rate | top bench `test=workload`, `make ci`; record 30 |
 | pack lanes | 6 to 8 | 8 | top bench |
-| slice cells | plan 27,000; bar 81,000 | 35,774 synthesized | 35, f5532e9 |
+| slice cells | plan 27,000; bar 81,000 | 35,813 synthesized (the sign-off command's count) | 77, d38de21 |
 | top cells | plan 16,000; bar 48,000 | 35,441 synthesized (flow's count) | 32, a215a57 |
 | slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | 15, 1ae43b8 |
 | top outline | about twice as wide as tall, channels at most 12 um | release: die 662.256 x 295.11 um (195,438 um2 against the 219,300 um2 goal), channels 12.0 um; since 0f67a42: die 705.456 x 295.11 um (208,187 um2), column channels 22.752 um holding the pairs' registers, channel between the rows 12 um (record 25) | 32, a215a57; 42, c4e200b |
-| slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used, no slice wire on a reserved track | 15, 1ae43b8 |
-| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 86 tree pins over 60 ps at TT, worst 140.2 ps (our own check; 50.8 ps at register pins in the flow's report) | 35, f5532e9; 36, a215a57 |
-| clock arrival at port registers | within 50 ps of the mean | slice 36.5 ps at SS, 25.1 ps at TT, 20.4 ps at FF; top 67.2 ps at SS (66 of 2,524 over), 58.8 ps at TT, 53.8 ps at FF | 35, f5532e9; 38, a215a57 |
+| slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used; no M6 wire, patch or via pad on a reserved track after the route stage's and after the ECO's detailed route (`m6_shapes_on_reserved_tracks 0`, the flow stops on a hit) | 75, d38de21 |
+| scan enable | 4.0 ns in shift (500 ps in functional mode, where `scan_en` is held at 0 and the budget binds nothing) | slice: setup +5,339.5 ps at SS from `scan_en` to the SE pins in shift mode, hold met in both modes; top after the tree stage on placement parasitics: +3,989.6 ps at SS, hold +99.6 ps at FF, no slew violator on the scan-enable nets (not routed on these constraints) | 77, d38de21; 78, 5d6e788 |
+| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 86 tree pins over 60 ps at TT, worst 140.2 ps (our own check; 50.8 ps at register pins in the flow's report) | 77, d38de21; 36, a215a57 |
+| clock arrival at port registers | within 50 ps of the mean | slice 36.8 ps at SS, 27.6 ps at TT, 23.3 ps at FF; top 67.2 ps at SS (66 of 2,524 over), 58.8 ps at TT, 53.8 ps at FF | 77, d38de21; 38, a215a57 |
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
-| static IR drop | 1% slice, 2% top | slice 0.77% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 35, f5532e9; 38, a215a57 |
-| DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 35, f5532e9; 38, a215a57 |
+| static IR drop | 1% slice, 2% top | slice 0.79% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 77, d38de21; 38, a215a57 |
+| DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 77, d38de21; 38, a215a57 |
 | global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells); with no cells in the channel between the rows 450 (308 on M6) with a tile-in hold budget that was taken back and 861 (681 on M6) without it; 490 (434 on M6) with the tree's delay-cell hold padding and 642 (568 on M6) with the tile-in lead as well | 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e; 61, 04313e8; 63, 1424f1a; 70, 2192a15; 71, d526a0d |
-| unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 35, f5532e9 |
-| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +3.6, +23.4, -8.1 and +1.7 ps (placement, tree, global route, final); top +143.5, +112.7, +78.5 and +0.0 ps | 35, f5532e9; 36, a215a57 |
+| unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 77, d38de21 |
+| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +8.3, +25.8, -6.8 and +1.0 ps (placement, tree, global route, final), the tree 0.8 ps over (run 35 on the release layout: +3.6, +23.4, -8.1 and +1.7); top +143.5, +112.7, +78.5 and +0.0 ps | 77, d38de21; 35, f5532e9; 36, a215a57 |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
 | mutants | 26 of 30, 14 of 20 | slice 27 and 19 (survivor 12 now caught); top 29 and 19 (the top's full sign-off run now passes its mutants check too) | record 18's so1 run; `make ci`; 36 |
 
@@ -103,7 +112,7 @@ row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 | `tests/` | unit tests of the RTL (`tests/unit`), proofs that surviving mutants change no output (`tests/formal`) and generated vectors (`tests/cases`) |
 | `sdc/` | constraints per level and mode (`func`, `shift`) |
 | `flow/` | technology set-up, synthesis and one OpenROAD script per stage |
-| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock skew and slew, cell mix, RC and stage-margin correlation, bump array, views' SDC; the congestion map (overall, or per layer from the heat maps of `scripts/gr_layer_maps.tcl`) and the count of nets crossing between the rows in each column channel |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, flat timing, clock skew and slew, cell mix, RC and stage-margin correlation, bump array, views' SDC; the congestion map (overall, or per layer from the heat maps of `scripts/gr_layer_maps.tcl`) and the count of nets crossing between the rows in each column channel; the equivalence of two syntheses of one level (`scripts/synth_equiv.py`) |
 | `signoff/` | sign-off configuration per level, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, correlation tables, design review |
 | `runs/` | table of runs and a record of each run that decided something |
