@@ -54,7 +54,11 @@ difference lying in the channel between the rows. A trial detailed route of the
 new tree ended its first pass at 31,944 violations against run 58's 39,992
 (run 73). The route stage is now two stages, so that the
 top's routing can span two sessions, and the slice's two parts reproduce its
-signed-off route byte for byte (run 72).
+signed-off route byte for byte (run 72). The slice was then rebuilt at
+d38de21, with the design's assertions counting from the first reset after
+scan shift, and the sign-off command passes it with shift constraints that
+time `scan_en` (run 77, SIGNOFF PASS, record 30). No top has been routed on
+that slice or on those constraints.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
 `rtl/` need a reason from a report, a review finding or a failing test, given
@@ -168,7 +172,8 @@ runs one level's, described in `doc/checks.rst`, and `RELEASE=1` gives the
 sign-off command the release bars in place of recording its figures, while
 `SIGNOFF=0` runs only the own checks on the sign-off folders already built). It has
 not yet run end to end, so its time on this machine is not known. Measured
-parts: the slice to its ECO and views 4 h 50 min on 8 threads (run 25), the
+parts: the slice to its ECO and views 4 h 50 min on 8 threads (run 25; 2 h 50
+min on the machine of run 75), the
 top from synthesis to its tree 35 minutes and its global route 45 minutes on
 10 threads, a detailed-route pass 46 minutes and each iteration about 50
 (run 32), the slice's sign-off 37 minutes on 4 threads (run 37) and the top's
