@@ -131,7 +131,10 @@ scripts/signoff_checks.sh rtc_slice`` in the build's clone, pulled to
 f1c6401, whose flow and constraints match d38de21's and 5d6e788's) ends in
 SIGNOFF PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels,
 faults and record not applicable; the clone has no locked limits beside it,
-and the lock check passes in the repository). Against run 35 on the release
+and the lock check passes in the repository). With the release bars
+(``signoff run signoff/rtc_slice.toml --release -j 8``) it ends in SIGNOFF
+PASS with 28 checks passed, the record check comparing the figures that the
+first run wrote. Against run 35 on the release
 layout:
 
 =================================  ===================  ===================

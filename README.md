@@ -57,7 +57,7 @@ top's routing can span two sessions, and the slice's two parts reproduce its
 signed-off route byte for byte (run 72). The slice was then rebuilt at
 d38de21, with the design's assertions counting from the first reset after
 scan shift, and the sign-off command passes it with shift constraints that
-time `scan_en` (run 77, SIGNOFF PASS, record 30). No top has been routed on
+time `scan_en` (run 77, SIGNOFF PASS, also with the release bars, record 30). No top has been routed on
 that slice or on those constraints.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
