@@ -19,7 +19,11 @@ clock         period    notes
 ============  ========  =============================================================
 
 The two clocks are synchronous. There are no synchronizers in the block. In
-scan shift (``scan_en`` = 1) both clock pins run at 10 ns.
+scan shift (``scan_en`` = 1) both clock pins run at 10 ns. Shift leaves the
+functional state undefined, so both resets must be applied after it and before
+any port is used again. Without them the coded-out credits and the output
+buffers' tile counts can be left wrong, and the block can stop accepting
+tiles.
 
 Top-level ports
 ---------------
