@@ -88,7 +88,9 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_s
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks' V6 arrays at the tool's default pitch leave 34 nm between cuts, where the deck wants 45
+# (V6.S.1-2-3 in the sign-off DRC of run 79's layout)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays at the tool's default pitch break the spacing rule between cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
