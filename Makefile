@@ -159,17 +159,21 @@ slice_views := build/rtc_slice/views/rtc_slice.lef $(foreach corner,SS TT FF,bui
 slice-views: $(slice_views)
 
 # A final stage (6_final, or eco/6_final after the ECO) is built by its GDS rule, placement and the clock
-# tree by their databases
+# tree by their databases. The abstract's M6 obstructions are checked against the slice's GDS, so only
+# views from a final stage get the check: placement and the tree have no signal wires on M6.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+abstract_m6_check = $(KLAYOUT_PYTHON) scripts/abstract_m6_check.py
 slice_views_source = build/rtc_slice/$(SLICE_VIEWS_FROM)$(if $(filter 4_place 5_1_cts,$(SLICE_VIEWS_FROM)),.odb,.gds)
 
 build/rtc_slice/.views.md5: $(slice_views_source) FORCE
 	@$(stamp) $@ build/rtc_slice/$(SLICE_VIEWS_FROM).odb build/tech/.tech.md5 flow/common.tcl flow/abstract.tcl \
-	  flow/settings/rtc_slice.tcl sdc/rtc_slice.func.sdc --text "from=$(SLICE_VIEWS_FROM)"
+	  flow/settings/rtc_slice.tcl sdc/rtc_slice.func.sdc scripts/abstract_m6_check.py --text "from=$(SLICE_VIEWS_FROM)"
 
 build/rtc_slice/views/rtc_slice.lef: build/rtc_slice/.views.md5
 	@mkdir -p $(@D)
 	ABSTRACT_SOURCE=$(SLICE_VIEWS_FROM) ABSTRACT_VIEW=lef $(call openroad,rtc_slice,flow/abstract.tcl,views_lef)
 	mv build/rtc_slice/rtc_slice.lef $@
+	$(if $(filter %.gds,$(slice_views_source)),$(abstract_m6_check) $@ $(slice_views_source) || { rm -f $@; exit 1; })
 
 build/rtc_slice/views/rtc_slice_%.lib: build/rtc_slice/.views.md5
 	@mkdir -p $(@D)

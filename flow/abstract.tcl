@@ -47,24 +47,33 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
   }
   lappend obstructions "    LAYER M6 ;"
 
-  # Own tracks outside the strap bands, as minimum-width lines so that the reserved track between two
-  # of them keeps its ordinary spacing
+  # Own tracks as minimum-width lines, so that the reserved track between two of them keeps its ordinary
+  # spacing. A line stops where a strap lies beside or on its track, but only over that strap's length:
+  # where the straps break, over and beside the SRAMs, the slice routes its own wires on these tracks,
+  # and a line left out there let the top route onto them (run 79, two shorts into the slices).
   set track_count [expr {int(([$die dy] - 16) / 64) + 1}]
   for {set k 0} {$k < $track_count} {incr k} {
     if {$k % 3 == $reserved_class} {
       continue
     }
     set y [expr {16 + 64 * $k}]
-    set in_band 0
+    set beside {}
     foreach strap $straps {
       lassign $strap x1 y1 x2 y2
       if {$y + 16 + 72 > $y1 && $y - 16 - 72 < $y2} {
-        set in_band 1
-        break
+        lappend beside [list $x1 $x2]
       }
     }
-    if {!$in_band} {
-      lappend obstructions "      RECT 0 [um [expr {$y - 16}]] $width [um [expr {$y + 16}]] ;"
+    set x 0
+    foreach span [lsort -integer -index 0 $beside] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend obstructions "      RECT [um $x] [um [expr {$y - 16}]] [um $x1] [um [expr {$y + 16}]] ;"
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < [$die dx]} {
+      lappend obstructions "      RECT [um $x] [um [expr {$y - 16}]] $width [um [expr {$y + 16}]] ;"
     }
   }
 

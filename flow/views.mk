@@ -43,6 +43,7 @@ ifneq ($(filter $(1),$(views_reserved_m6)),)
 	  ABSTRACT_SOURCE=$(notdir $(VIEWS_FROM_$(1))) ABSTRACT_VIEW=lef openroad -no_init -threads $(THREADS) \
 	  -exit flow/abstract.tcl > build/views/$(1)/logs/lef.log 2>&1 || { tail -n 30 build/views/$(1)/logs/lef.log; exit 1; }
 	mv $(dir build/$(1)/$(VIEWS_FROM_$(1)))$(1).lef $$@
+	$$(abstract_m6_check) $$@ build/$(1)/$(VIEWS_FROM_$(1)).gds || { rm -f $$@; exit 1; }
 else
 	$$(call views_openroad,$(1),VIEWS_STEP=lef,lef)
 endif
