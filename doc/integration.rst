@@ -373,8 +373,9 @@ as a number, from the reference arrival of the final layout at that corner,
 so there is one file for each corner. ``make views`` reads each file back in
 OpenSTA with the view netlist and SPEF and compares every port's setup and
 hold slack with the project SDC's, within 0.1 ps. On run 22's slice all six
-files agreed within 0.0009 ps. The top has no final layout yet, so its views
-have been written only from a clock-tree database, as a trial.
+files agreed within 0.0009 ps. The top's views were written from run 32's
+layout, where all six files agreed within 0.0010 ps (record 24). None have
+been written from run 79's.
 
 What rests on estimates
 -----------------------
@@ -387,8 +388,8 @@ SRAM timing                    typical-only views of the kit's fakeram7 models,
                                218 ps clock to ``rd_out``
 SRAM power                     3 mW for each 64x256 and 1.5 mW for each 256x32,
                                60 mW for the block's 24, with no characterized view
-block power                    31.9 mW a slice (run 19), 311.8 mW for the block
-                               with its eight slices (run 17), both from the
+block power                    31.7 mW a slice (run 77), 309.9 mW for the block
+                               with its eight slices (run 82), both from the
                                sign-off power check on the testbench's workload
 IR drop                        the SRAM power above, and the bump array
 cut count at the top           wires over each vertical cut counted from bus widths
@@ -398,13 +399,15 @@ cut count at the top           wires over each vertical cut counted from bus wid
 The timing figures in this chapter therefore rest on the SRAM models and are
 estimates. The top is timed with the slices' Liberty views. Our flat timing
 script reads both levels' netlists and extractions and times across the
-hierarchy, and it misses on run 17 (see below).
+hierarchy, and it misses on run 79's layout (see below).
 
 Open items
 ----------
 
-The open items are the rows of ``signoff/pending`` after release 1.0 (runs
-36 to 43), each with its figure and the run or record that gave it.
+The open items below are the rows of ``signoff/pending`` at release 1.0 (runs
+36 to 43), each with its figure and the run or record that gave it. The file
+itself holds the current rows, which for the top now come from runs 82 and 83
+on run 79's layout.
 
 .. list-table::
    :header-rows: 1

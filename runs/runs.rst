@@ -957,3 +957,63 @@ placed instances where the stage is placement.
      - 208,187
      - --
      - `30 <records/30-scan-shift-assertions-and-scan-enable-timing.rst>`_
+   * - 79
+     - e2865bc
+     - kopje_rtc
+     - ``make top-final`` on run 75's slice views (10 threads), route stage's repair skipped, ten congestion iterations, end iteration 9: global route 791 (M6 739), detailed route 6 violations after iteration 9, the first top route that converges; finish -474.1 ps at SS and -12.5 ps hold at FF in the flow's extraction
+     - -474.1 (finish)
+     - -53,136.4
+     - -12.5 (FF)
+     - 791
+     - 6
+     - 208,187
+     - 52,561
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 80
+     - e2865bc
+     - kopje_rtc
+     - the sign-off command's design, bench, coverage, mutants and size checks on the top (3 jobs): all pass, mutant survivors 14 and 110
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 35,433
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 81
+     - e2865bc
+     - kopje_rtc
+     - bench probe of the coded-out assertions in scan shift (scratch RTL without their scan terms, 16 seeds of ``test=scan_shift`` and 4,800 shifts of a scratch bench): none fires; they rest on ungated registers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 82
+     - e2865bc
+     - kopje_rtc
+     - the sign-off command on run 79's layout (``--record``, 10 jobs, 1 h 29 min): SIGNOFF FAIL, 21 passed; routing (6), drc (V6 spacing only), lvs (2 shorts into slices), slack, clocks and electrical open; levels and record failed only on their stale pending rows; IR drop 1.05% (VDD) and 1.16% (VSS)
+     - -474.1
+     - -53,120
+     - -11.2 (FF)
+     - --
+     - 6
+     - 208,187
+     - 35,433
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 83
+     - e2865bc
+     - kopje_rtc
+     - our own top checks on run 79's layout: scan shift, four-state, cell mix and bumps pass; flat timing -518.9 ps at SS and -11.1 ps hold at FF, clock skew (clk_axi to clk 53.6 ps at FF), clock slew at TT and stage margins miss
+     - -518.9 (flat)
+     - -55,240.3
+     - -11.1 (FF)
+     - --
+     - --
+     - --
+     - --
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_

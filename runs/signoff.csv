@@ -7,18 +7,18 @@ kopje_rtc,bench_bytes_per_cycle_raw,128
 kopje_rtc,bench_cycles,7049
 kopje_rtc,bench_pack_lanes,8
 kopje_rtc,bytes_per_cycle_per_lane,16
-kopje_rtc,cell_area_um2,11693
-kopje_rtc,core_area_um2,193553
-kopje_rtc,die_area_um2,195617
+kopje_rtc,cell_area_um2,11300.9
+kopje_rtc,core_area_um2,206031
+kopje_rtc,die_area_um2,208187
 kopje_rtc,excepted_endpoints,0
-kopje_rtc,exceptions,2
-kopje_rtc,hold_slack_ns,-0.135322
+kopje_rtc,exceptions,1
+kopje_rtc,hold_slack_ns,-0.01115
 kopje_rtc,period_ns,1
-kopje_rtc,power_mw,311.827
-kopje_rtc,setup_slack_ns,-0.293541
-kopje_rtc,synth_cells,35445
-kopje_rtc,timed_endpoints,72040
-kopje_rtc,wire_length_um,1.89138e+06
+kopje_rtc,power_mw,309.929
+kopje_rtc,setup_slack_ns,-0.474093
+kopje_rtc,synth_cells,35433
+kopje_rtc,timed_endpoints,88262
+kopje_rtc,wire_length_um,1.87318e+06
 rtc_slice,bench_cycles,10800
 rtc_slice,bench_slice_cycles_per_tile,32
 rtc_slice,cell_area_um2,7762.98

@@ -8,7 +8,7 @@ one record per tile to the memory controller. The block is built in ASAP7 for
 1.0 GHz at the slow corner, as one partition (`rtc_slice`, hardened once and
 placed eight times) and a top level (`kopje_rtc`), with 24 SRAMs.
 
-![Routed top, run 32 (the finishing stage's picture, reduced)](doc/images/kopje_rtc_routed.png)
+![Routed top, run 79 (the finishing stage's picture, reduced)](doc/images/kopje_rtc_routed_run79.png)
 
 ## Release 1.0
 
@@ -57,8 +57,20 @@ top's routing can span two sessions, and the slice's two parts reproduce its
 signed-off route byte for byte (run 72). The slice was then rebuilt at
 d38de21, with the design's assertions counting from the first reset after
 scan shift, and the sign-off command passes it with shift constraints that
-time `scan_en` (run 77, SIGNOFF PASS, also with the release bars, record 30). No top has been routed on
-that slice or on those constraints.
+time `scan_en` (run 77, SIGNOFF PASS, also with the release bars, record 30).
+The top built on that slice's final views (run 79, record 31), with the route
+stage's repair skipped, is the first whose detailed route converges: its
+global route still overflows (791 in the router's table), and its detailed
+route leaves 6 violations after iteration 9. The sign-off command judged it in
+run 82: SIGNOFF FAIL, with routing (the 6 spacings), drc (V6 cut spacing in
+the grid's via stacks), lvs (two shorts into slices), slack, clocks and
+electrical open, and 21 checks passing, the IR drop among them (1.05% and
+1.16%). The shorts came from the slice abstract, which left some of the
+slice's own M6 tracks open at the breaks in its straps, and the V6 spacing
+from the grid's default via arrays. Both are fixed in the flow (3de8a56 and
+e87bfad), and no top has yet been built with the fixes. Setup (-474.1 ps at
+SS), hold (-11.2 ps at FF) and the slew limits wait for the route stage's
+repair on the top.
 
 **RTL freeze.** The RTL is frozen as of commit 1ae43b8. Later changes to
 `rtl/` need a reason from a report, a review finding or a failing test, given
@@ -79,32 +91,33 @@ Slice figures are the sign-off command's on run 75's layout (run 77, SIGNOFF
 PASS, built at d38de21 with the assertion change and judged with the shift
 constraints of 5d6e788), and our own slice checks on it, unless the row says
 otherwise. Top figures are the
-sign-off command's on run 32's layout (run 36, built at a215a57) unless the
-row says otherwise. Runs are those of the run table (`runs/runs.rst`).
+sign-off command's on run 79's layout (run 82, built at e2865bc on run 75's
+slice views, with the route stage's repair skipped) and our own top checks on
+it (run 83), unless the row says otherwise. Runs are those of the run table (`runs/runs.rst`).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | slice +26.6 ps; top -775.5 ps (1,551 of 34,743 endpoints), with the route stage's repair skipped; the wider top -44.9 ps on its global route after the route stage's repair (41 endpoints, not yet routed) | 77, d38de21; 36, a215a57; 46, 750ec3e |
-| hold at TT and FF | met | slice +28.0 ps (TT) and +11.5 ps (FF) in both modes; top met at TT, -32.7 ps at FF (216 endpoints) | 77, d38de21; 36, a215a57 |
+| core clock, setup at SS | 1.0 GHz | slice +26.6 ps; top -474.1 ps (683 of 34,743 endpoints), with the route stage's repair skipped; an earlier top -44.9 ps on its global route after the route stage's repair (41 endpoints, not routed) | 77, d38de21; 82, e2865bc; 46, 750ec3e |
+| hold at TT and FF | met | slice +28.0 ps (TT) and +11.5 ps (FF) in both modes; top met at TT, -11.2 ps at FF (30 endpoints) | 77, d38de21; 82, e2865bc |
 | AXI4-Lite clock | 500 MHz | top +624.6 ps placed | 16, 043d65d |
 | throughput | 16 x pack lanes = 128 bytes a cycle | 128 (mixed, raw, NaN and 15-sector streams), while no index is written again while it is in flight; writes in pairs of one index about 115 (mixed tiles) and 112.7 (coded tiles), one index on a port half its rate | top bench `test=workload`, `make ci`; record 30 |
 | pack lanes | 6 to 8 | 8 | top bench |
 | slice cells | plan 27,000; bar 81,000 | 35,813 synthesized (the sign-off command's count) | 77, d38de21 |
-| top cells | plan 16,000; bar 48,000 | 35,441 synthesized (flow's count) | 32, a215a57 |
+| top cells | plan 16,000; bar 48,000 | 35,433 synthesized (the sign-off command's count) | 82, e2865bc |
 | slice utilization at start | 54% | 54.4% (die 138.528 x 133.344 um, core 136.35 x 130.95 um) | 15, 1ae43b8 |
 | top outline | about twice as wide as tall, channels at most 12 um | release: die 662.256 x 295.11 um (195,438 um2 against the 219,300 um2 goal), channels 12.0 um; since 0f67a42: die 705.456 x 295.11 um (208,187 um2), column channels 22.752 um holding the pairs' registers, channel between the rows 12 um (record 25) | 32, a215a57; 42, c4e200b |
 | slice layers | M1 to M6, one M6 track in three for the top | M2 to M6 used; no M6 wire, patch or via pad on a reserved track after the route stage's and after the ECO's detailed route (`m6_shapes_on_reserved_tracks 0`, the flow stops on a hit) | 75, d38de21 |
-| scan enable | 4.0 ns in shift (500 ps in functional mode, where `scan_en` is held at 0 and the budget binds nothing) | slice: setup +5,339.5 ps at SS from `scan_en` to the SE pins in shift mode, hold met in both modes; top after the tree stage on placement parasitics: +3,989.6 ps at SS, hold +99.6 ps at FF, no slew violator on the scan-enable nets (not routed on these constraints) | 77, d38de21; 78, 5d6e788 |
-| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 86 tree pins over 60 ps at TT, worst 140.2 ps (our own check; 50.8 ps at register pins in the flow's report) | 77, d38de21; 36, a215a57 |
-| clock arrival at port registers | within 50 ps of the mean | slice 36.8 ps at SS, 27.6 ps at TT, 23.3 ps at FF; top 67.2 ps at SS (66 of 2,524 over), 58.8 ps at TT, 53.8 ps at FF | 77, d38de21; 38, a215a57 |
+| scan enable | 4.0 ns in shift (500 ps in functional mode, where `scan_en` is held at 0 and the budget binds nothing) | slice: setup +5,339.5 ps at SS from `scan_en` to the SE pins in shift mode, hold met in both modes; top on the flow's extraction of run 79's layout: +3,891.8 ps at SS, hold +97.7 ps at FF | 77, d38de21; 79, e2865bc |
+| clock-pin slew at TT | at most 60 ps | slice 36.4 ps at register pins; top 64.4 ps at register pins (14 of 16,097 over), and 63 tree pins over 60 ps, worst 122.5 ps (our own check) | 77, d38de21; 82 and 83, e2865bc |
+| clock arrival at port registers | within 50 ps of the mean | slice 36.8 ps at SS, 27.6 ps at TT, 23.3 ps at FF; top 66.7 ps at SS (10 of 2,525 over), 45.5 ps at TT, met at FF | 77, d38de21; 82, e2865bc |
 | SLVT share | at most 35% | slice 0.2% | 19, 14cc267 |
-| static IR drop | 1% slice, 2% top | slice 0.79% (VDD) and 0.64% (VSS); top 1.23% (VDD) and 1.21% (VSS) | 77, d38de21; 38, a215a57 |
-| DRC and LVS | clean | slice clean; top 46,273 router-rule violations and 7,935 shorts, 66,874 deck markers of 23 rules, 2,016 shorts in LVS | 77, d38de21; 38, a215a57 |
-| global route | no overflow | top 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells); with no cells in the channel between the rows 450 (308 on M6) with a tile-in hold budget that was taken back and 861 (681 on M6) without it; 490 (434 on M6) with the tree's delay-cell hold padding and 642 (568 on M6) with the tile-in lead as well | 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e; 61, 04313e8; 63, 1424f1a; 70, 2192a15; 71, d526a0d |
+| static IR drop | 1% slice, 2% top | slice 0.79% (VDD) and 0.64% (VSS); top 1.05% (VDD) and 1.16% (VSS) | 77, d38de21; 82, e2865bc |
+| DRC and LVS | clean | slice clean; top 6 router-rule violations (M3 spacing) and no short in routing, one deck rule failing (V6 cut spacing in the grid's via stacks, 67,407 markers in 426 windows), 2 shorts into slices in LVS (both causes fixed in the flow, not yet rebuilt) | 77, d38de21; 82, e2865bc |
+| global route | no overflow | top 791 in the router's table (739 on M6) and 224 in its congestion report, with a detailed route that converges to 6 violations (run 79); earlier tops 8,933 (5,777 on M6), in and beside the column channels; with 22.752 um column channels 524 placed (451 on M6), 530 on the built top's tree after ten iterations (444 on M6) and 546 after the route stage's thirty (543 on M6, 14 in the routing cells); with no cells in the channel between the rows 450 (308 on M6) with a tile-in hold budget that was taken back and 861 (681 on M6) without it; 490 (434 on M6) with the tree's delay-cell hold padding and 642 (568 on M6) with the tile-in lead as well | 79, e2865bc; 32, a215a57; 42, c4e200b; 46 and 45, 750ec3e; 61, 04313e8; 63, 1424f1a; 70, 2192a15; 71, d526a0d |
 | unit R and C before routing | within 5% of extraction | slice: 19 values, none outside 5% | 77, d38de21 |
-| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +8.3, +25.8, -6.8 and +1.0 ps (placement, tree, global route, final), the tree 0.8 ps over (run 35 on the release layout: +3.6, +23.4, -8.1 and +1.7); top +143.5, +112.7, +78.5 and +0.0 ps | 77, d38de21; 35, f5532e9; 36, a215a57 |
+| stage setup margins | worst-1,000 mean within 25 ps of sign-off | slice: +8.3, +25.8, -6.8 and +1.0 ps (placement, tree, global route, final), the tree 0.8 ps over (run 35 on the release layout: +3.6, +23.4, -8.1 and +1.7); top +73.9, +66.2, +39.1 and +0.0 ps, with the route stage's repair skipped | 77, d38de21; 35, f5532e9; 83, e2865bc |
 | coverage | 90% lines and branches | slice 100% and 100%; top 100% and 99.4% | `make ci` |
-| mutants | 26 of 30, 14 of 20 | slice 27 and 19 (survivor 12 now caught); top 29 and 19 (the top's full sign-off run now passes its mutants check too) | record 18's so1 run; `make ci`; 36 |
+| mutants | 26 of 30, 14 of 20 | slice 27 and 19 (survivor 12 now caught); top 29 and 19 (the top's full sign-off run passes its mutants check too, survivors 14 and 110, which have proofs) | record 18's so1 run; `make ci`; 82 |
 
 ## Layout of the repository
 
@@ -177,10 +190,11 @@ min on the machine of run 75), the
 top from synthesis to its tree 35 minutes and its global route 45 minutes on
 10 threads, a detailed-route pass 46 minutes and each iteration about 50
 (run 32), the slice's sign-off 37 minutes on 4 threads (run 37) and the top's
-2 h 30 min on 8 (run 38). While the top's global route overflows, its
-routing alone does not fit in a working session, and the top's route settings
-still let its global route keep congestion and its detailed route keep
-violations (`signoff/pending`, `top_route` and `make_signoff`).
+2 h 30 min on 8 (run 38). On the machine of run 79 the top took 1 h 32 min
+from the floorplan to GDS on 10 threads with the route stage's repair skipped,
+and its sign-off 1 h 29 min on 10 (run 82). The top's route settings still let
+its global route keep congestion and its detailed route keep violations
+(`signoff/pending`, `top_route` and `make_signoff`).
 
 `make views` writes each level's hand-off views from its final layout into
 `build/views/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, Verilog with and
@@ -190,8 +204,6 @@ build them.
 
 ## Figures come from
 
-The table's figures come from the runs and commits named there. The slice's
-figures in `runs/signoff.csv` are run 35's; the top's are still run 17's,
-because run 36, the recording run on run 32's layout, stopped before it wrote
-them. Runs 17 and 19 were made from the RTL before the
+The table's figures come from the runs and commits named there. The figures
+in `runs/signoff.csv` are run 77's for the slice and run 82's for the top. Runs 17 and 19 were made from the RTL before the
 freeze. Figures from runs 27 to 30 are trials of the top that were not routed.
