@@ -1017,3 +1017,27 @@ placed instances where the stage is placement.
      - --
      - --
      - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 84
+     - e2865bc
+     - kopje_rtc
+     - the route stage with its own repair on run 79's tree (4 threads): global route as run 79's, then 615 slew buffers (-166.6 ps) and setup repair to -79.6 ps on 35 endpoints; hold repair of 1,332 endpoints still running at landing, no detailed route
+     - -79.6 (global route, repair)
+     - -735.9
+     - -27.1 (FF, before hold repair)
+     - 791
+     - --
+     - 208,187
+     - --
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_
+   * - 85
+     - e87bfad
+     - kopje_rtc
+     - the top rebuilt from the grid with the 78 nm cut pitch of the M2-to-M7 stacks, route limits of run 79 (8 threads): global route 622 (M6 561), detailed route 5 violations after iteration 9; finish not judged by the sign-off command
+     - -288.2 (global route)
+     - --
+     - -21.8 (FF)
+     - 622
+     - 5
+     - 208,187
+     - --
+     - `31 <records/31-top-on-the-new-slice-through-detailed-route.rst>`_

@@ -191,10 +191,39 @@ The same probe showed that without a reset after shift the block can stop
 accepting tiles, from lost credits and from the output buffer's gated tile
 counts. The interface now says that both resets must follow scan shift.
 
+Runs after the sign-off (84 and 85)
+-----------------------------------
+
+Two runs started from run 79's databases while the sign-off ran, and
+neither reached a judged layout before landing.
+
+Run 84 is the route stage with its own repair (``make top-final`` without the
+route limits, 4 threads) on run 79's tree, as ``make signoff`` would run it.
+Its global route equals run 79's (791, setup -273.2 ps at SS). On that route
+the repair put 615 buffers on 552 nets for slew, which brought setup to
+-166.6 ps, and the setup repair took it to -79.6 ps on 35 endpoints (worst
+``u_steer2.tin_ready_reg/D``). It then started on 1,332 hold misses (worst
+-27.1 ps at FF) and had been repairing them for about 50 minutes at landing, so the
+stage's incremental route and the detailed route after it have not run. The
+slew and setup repairs together took about 35 minutes, against about 85 in
+run 70 (record 29).
+
+Run 85 rebuilds the top from the grid with the new cut pitch (e87bfad) and
+the route limits of run 79, on 8 threads. Placement and the tree come out with
+run 79's figures (-136.7 ps at SS and -7.8 ps at FF after the tree). Its
+global route overflows by 622 in the router's table (M6 561), 198 summed per
+routing cell. Its detailed route converges as run 79's did, to 5
+violations after iteration 9 (33,961 after the first pass, then 5,512, 4,045,
+356, 78, 35, 35, 6, 5 and 5), in about an hour on 8 threads while other runs
+shared the machine. Four are M3 spacings against VSS on the scan-enable tree
+in the strips, as in run 79, and one is an M3 short between
+``slice_cout_data[1582]`` and VDD. It has not been through the sign-off command, so the
+grid's fix is shown on the grid's vias only, not by the deck.
+
 Not done
 --------
 
-No top has been built with the new abstract or the new grid cut pitch and
-judged by the sign-off command. The six detailed-route violations have no ECO
+No top has been built with the new abstract, and none with the new grid cut
+pitch has been judged by the sign-off command. The six detailed-route violations have no ECO
 stage at the top to clear them. The route stage's repair, which the top's
 timing, slew and clock checks need, has not run to the end on a top.

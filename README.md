@@ -68,7 +68,7 @@ electrical open, and 21 checks passing, the IR drop among them (1.05% and
 1.16%). The shorts came from the slice abstract, which left some of the
 slice's own M6 tracks open at the breaks in its straps, and the V6 spacing
 from the grid's default via arrays. Both are fixed in the flow (3de8a56 and
-e87bfad), and no top has yet been built with the fixes. Setup (-474.1 ps at
+e87bfad). A top built with the new grid routes to 5 violations (run 85), but no top built with either fix has yet been judged. Setup (-474.1 ps at
 SS), hold (-11.2 ps at FF) and the slew limits wait for the route stage's
 repair on the top.
 
